@@ -1,0 +1,429 @@
+Hemipode-MTR interface
+======================
+
+The ``mtr`` block polices 1,024 rate meters for one group of four ingress
+pipelines. Each cycle you can offer one request on each of four request ports,
+and each accepted request gets one response on the response port of the same
+number, in request order. Profiles and meter words are read and written over
+the chip's register ring, which runs on its own clock. A 512-bit header bus
+passes through the block on two register stages.
+
+This page gives everything that is visible at the ports, with enough detail to
+predict every response bit. Where two operations can meet on one meter or
+resource it states the outcome, or says that the order is free.
+
+Ports
+-----
+
+All ports of one interface sit on one edge of the block. In the names below,
+``P`` is the port number 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 200 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, active low, asserted asynchronously
+   * - ``reqP_valid``
+     - in
+     - 1
+     - ``clk``
+     - request present
+   * - ``reqP_ready``
+     - out
+     - 1
+     - ``clk``
+     - block can accept; the same register drives all four ports
+   * - ``reqP_index``
+     - in
+     - 10
+     - ``clk``
+     - meter index
+   * - ``reqP_length``
+     - in
+     - 14
+     - ``clk``
+     - byte length, 0 to 16,383
+   * - ``reqP_seq``
+     - in
+     - 5
+     - ``clk``
+     - sequence number, returned with the response
+   * - ``rspP_valid``
+     - out
+     - 1
+     - ``clk``
+     - response present for one cycle
+   * - ``rspP_conform``
+     - out
+     - 1
+     - ``clk``
+     - 1 when the request conformed
+   * - ``rspP_seq``
+     - out
+     - 5
+     - ``clk``
+     - the request's ``reqP_seq``
+   * - ``hdr_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - header bus valid, west edge
+   * - ``hdr_in_data``
+     - in
+     - 512
+     - ``clk``
+     - header bus data, west edge
+   * - ``hdr_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - header bus valid, east edge
+   * - ``hdr_out_data``
+     - out
+     - 512
+     - ``clk``
+     - header bus data, east edge
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring flit present
+   * - ``ring_in_data``
+     - in
+     - 85
+     - ``ring_clk``
+     - ring flit
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring flit present
+   * - ``ring_out_data``
+     - out
+     - 85
+     - ``ring_clk``
+     - ring flit
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs, low until the chains are stitched
+
+Every output is driven straight from a register, except ``scan_out`` after
+stitching, which comes from the last flop of each chain.
+
+Requests and responses
+----------------------
+
+A request is accepted on port ``P`` at a rising edge of ``clk`` where both
+``reqP_valid`` and ``reqP_ready`` are high. The requests accepted at one edge
+form a beat. ``reqP_ready`` is a register, so it never depends on
+``reqP_valid``, and it is the same on all four ports. It is low while the core
+is in reset, during the meter clear that follows a reset, while the two-entry
+beat buffer is full, and while any port's 32-entry response buffer could not
+take another beat.
+
+Requests take effect in acceptance order. Within one beat they take effect in
+port order, 0 first. Two requests of one beat to the same meter are merged into
+one group, which applies them in that order within one bank update. The
+outcome is the same as applying every accepted request on its own, in
+(edge, port) order. You can therefore predict every conform bit with a
+sequential model that is given each request and the tick at which it was
+accepted.
+
+Port ``P`` returns one response for each request accepted on port ``P``, in
+the order of acceptance. ``rspP_valid`` is high for exactly one cycle per
+response, with ``rspP_seq`` equal to the request's sequence number. Response
+ports have no ready signal and you must take every response.
+
+Without contention, ``rspP_valid`` is seen 11 cycles after the accepting edge
+(the response register loads at the end of cycle 10, counting the accepting
+cycle as cycle 0). A refresh of the same bank in that cycle adds one cycle. The
+specification's limit is 14 cycles.
+
+Meters and their words
+----------------------
+
+Meter ``index`` lives in bank ``index[2:0]`` at word address ``index[9:3]``.
+Each word is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Token bucket
+     - Sliding window
+   * - [63:60]
+     - profile
+     - profile number 0 to 15
+     - profile number 0 to 15
+   * - [59:40]
+     - previous
+     - not used, kept as written
+     - previous window's byte count, unsigned
+   * - [39:24]
+     - stamp
+     - tick of the last update
+     - window number of the current count
+   * - [23:0]
+     - count
+     - token count, signed two's complement
+     - [19:0] current window's byte count, unsigned; [23:20] written as 0
+
+After a core reset every word is 0 (profile 0, all counts 0, stamp 0).
+
+Profiles
+--------
+
+The sixteen profiles are held in flops. Each profile has 25 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Token bucket (mode 0)
+     - Sliding window (mode 1)
+   * - [24]
+     - mode
+     - 0
+     - 1
+   * - [23:16]
+     - first mantissa ``m1``
+     - rate, bytes per tick
+     - limit, bytes
+   * - [15:12]
+     - first exponent ``e1``
+     -
+     -
+   * - [11:4]
+     - second mantissa ``m2``
+     - burst, bytes
+     - window, ticks
+   * - [3:0]
+     - second exponent ``e2``
+     -
+     -
+
+Each value is its mantissa times two to the power of its exponent:
+rate or limit ``= m1 << e1`` and burst or window ``= m2 << e2``. After a core
+reset every profile is 0, which is a token bucket with rate 0 and burst 0.
+
+Every token-bucket encoding is valid. A sliding-window encoding is valid only
+when the window is 1 to 32,768 ticks (``m2`` is not 0) and the limit is at most
+1,032,192 bytes. A ring write of an invalid profile is refused with status
+"bad value" and changes nothing.
+
+The timebase
+------------
+
+The stamp counter (the tick) is 16 bits and counts up once every 64 cycles of
+``clk``, wrapping at 65,536. The first cycle after a core reset in which
+``reqP_ready`` is high is cycle 0 of tick 0, so a request accepted ``c`` cycles
+later carries tick ``c / 64`` (integer division, modulo 65,536). Every request
+is evaluated at the tick of its accepting edge, whatever its delay inside the
+block.
+
+Each window profile has its own window clock, made of a window number ``W``
+(16 bits, wrapping) and a phase ``F`` (0 to window - 1), both 0 after a core
+reset. At each tick the phase counts up, and when it reaches the window it
+returns to 0 and ``W`` counts up. A ring write to a profile restarts its phase
+at 0 and leaves ``W`` as it is. The elapsed eighths at a tick are
+``E = (8 * F) / window``, an integer from 0 to 7. The window clock runs only
+while the profile is in window mode.
+
+Token bucket update
+-------------------
+
+A request with length ``len`` at tick ``t`` on a token-bucket meter with rate
+``r`` and burst ``B``:
+
+1. ``d = (t - stamp) mod 65,536``. When ``d`` is 32,768 or more the stamp is
+   ahead of the tick, and ``d`` is taken as 0 and the stamp is kept.
+2. The refilled count is ``R = min(count + r * d, B)``, computed without
+   overflow.
+3. The request conforms when ``R - D >= 0``, where ``D`` is the sum of lengths
+   already debited from ``R`` in this update.
+4. A conforming request debits its length. A non-conforming one changes
+   nothing.
+5. The word is written back with count ``R - D`` and stamp ``t`` (or the kept
+   stamp).
+
+Because ``R`` and ``D`` only move one way, the requests of one group conform
+up to the first one that fails, and none after it.
+
+Sliding window update
+---------------------
+
+A request with length ``len`` at tick ``t`` on a window meter whose profile has
+limit ``L``, window number ``W`` and elapsed eighths ``E`` at tick ``t``:
+
+1. ``d = (W - stamp) mod 65,536``. ``d = 0``: the counts stand. ``d = 1``:
+   the previous count takes the current count and the current count is 0.
+   ``2 <= d < 32,768``: both counts are 0. ``d >= 32,768``: the stamp is
+   ahead of the profile's window, the counts stand and the stamp is kept.
+2. The estimate is ``A = current + (previous * (8 - E)) / 8``, truncated.
+3. The request conforms when ``A + S < L``, where ``S`` is the sum of lengths
+   already added in this update.
+4. A conforming request adds its length to the current count. A
+   non-conforming one changes nothing.
+5. The word is written back with the new counts and stamp ``W`` (or the kept
+   stamp).
+
+The current count of a valid profile stays below ``L + 16,384``, so it always
+fits the 20-bit previous field.
+
+Refresh
+-------
+
+Each bank refreshes one of its meters per tick, address after address, so that
+every stamp stays within 32,767 ticks of the present. A refresh is an update
+with no request, at the tick before the one in which it runs. Refresh is
+invisible at the ports: a token-bucket refill over two intervals equals the
+refill over their sum, and a window's state follows from the profile's window
+clock alone. A ring read can see a word that a refresh has rewritten.
+
+Register ring
+-------------
+
+The ring is a chain of nodes that passes one 85-bit flit per ``ring_clk`` cycle
+from ``ring_in`` to ``ring_out`` through one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - [84:83]
+     - kind
+     - 0 read, 1 write, 2 read response, 3 write response
+   * - [82:77]
+     - hop count
+     - nodes still to pass
+   * - [76:75]
+     - status
+     - 0 ok, 1 busy, 2 core in reset, 3 bad address or bad value
+   * - [74]
+     - space
+     - 0 profile, 1 meter word
+   * - [73:64]
+     - index
+     - profile 0 to 15, or meter 0 to 1,023
+   * - [63:0]
+     - data
+     - profile in [24:0] or meter word; read as 0 above bit 24 for a profile
+
+The node handles an incoming flit as follows:
+
+* A read or write with a hop count other than 0 is passed on with the hop count
+  decreased by one.
+* A response is passed on unchanged.
+* A read or write with hop count 0 is for this node. When the node is idle and
+  the core is ready, the node takes it and the slot leaves empty. Otherwise
+  the node answers in place: the flit leaves as the matching response with hop
+  count 0, data 0, and status "busy" when an earlier access is still in
+  progress, or "core in reset" when the core is in reset or still clearing.
+* When the incoming slot is empty and the node has a finished response, the
+  response leaves in that slot.
+
+A response carries the request's space and index, hop count 0, and for a read
+the data read. A profile index above 15 is refused with status "bad address".
+A write response carries data 0. The ring register drives ``ring_out_valid``
+low while the ring side is in reset, and the node then neither takes nor
+passes flits.
+
+An access crosses to the core side and back by a four-phase handshake. A ring
+access to a meter word waits until the bank holding it has no group in flight,
+and the bank starts no new group until a write is in the memory. A ring access
+to a profile waits until no bank has a group in flight. An access therefore
+falls between two groups of the meter or profile that it touches. A request
+whose response left the block before the ring request entered the node sees
+the old contents, and a request accepted after the ring response left the node
+sees the new contents. For requests in between, the order is free.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` each reset one domain, and each can be asserted
+alone. Both are asserted asynchronously and released after two clean edges of
+the domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What is seen
+   * - ``rst_n`` low
+     - In the same cycle ``reqP_ready``, ``rspP_valid`` and ``hdr_out_valid``
+       go low. All requests in flight are lost without response. The header
+       stages are emptied. The ring side answers hop-0 requests with "core in
+       reset", and an access in progress completes with that status.
+   * - ``rst_n`` released
+     - Every meter word is written to 0 over 128 cycles. During the clear
+       ``reqP_ready`` stays low and the ring answers "core in reset". In the
+       first cycle after the clear ``reqP_ready`` rises, tick 0 starts, and the
+       ring accepts accesses.
+   * - ``ring_rst_n`` low
+     - ``ring_out_valid`` goes low and the node neither takes nor passes
+       flits. Flits in the node are lost. The core side finishes an access
+       already started, and the meters keep running.
+   * - ``ring_rst_n`` released
+     - After two edges of ``ring_clk`` the node passes and takes flits again.
+
+No port accepts a transfer while the logic behind it is in reset. A request
+offered in the first cycle in which ``reqP_ready`` is high is accepted and
+carries tick 0. A ring request that reaches the node in the first ring cycle
+after its reset is handled normally.
+
+Header bus
+----------
+
+``hdr_out_valid`` and ``hdr_out_data`` repeat ``hdr_in_valid`` and
+``hdr_in_data`` exactly two ``clk`` edges later. The data registers load only
+when valid is high, so ``hdr_out_data`` holds the last valid word in between.
+During a core reset the valid stages are cleared, and headers in them are
+lost. Assert ``rst_n`` only together with the parser's reset.
+
+Scan
+----
+
+When ``scan_en`` is high, both clocks run at 100 MHz and every scan flop
+shifts one place along its chain. There are sixteen chains, from
+``scan_in[i]`` to ``scan_out[i]``, and their lengths are within 10% of each
+other. Synchronizer flops are not on any chain. ``scan_en`` also opens every
+bank clock gate.
