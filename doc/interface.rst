@@ -142,8 +142,10 @@ All ports of one interface sit on one edge of the block. In the names below,
      - ``clk``
      - scan chain outputs, low until the chains are stitched
 
-Every output is driven straight from a register, except ``scan_out`` after
-stitching, which comes from the last flop of each chain.
+Every output comes from a register. ``reqP_ready``, ``rspP_valid``,
+``hdr_out_valid`` and ``ring_out_valid`` are also forced low by their domain's
+reset as soon as it is asserted. ``scan_out`` comes from the last flop of each
+chain once the chains are stitched.
 
 Requests and responses
 ----------------------
@@ -153,8 +155,8 @@ A request is accepted on port ``P`` at a rising edge of ``clk`` where both
 form a beat. ``reqP_ready`` is a register, so it never depends on
 ``reqP_valid``, and it is the same on all four ports. It is low while the core
 is in reset, during the meter clear that follows a reset, while the two-entry
-beat buffer is full, and while any port's 32-entry response buffer could not
-take another beat.
+beat buffer is full, while any port's 32-entry response buffer could not
+take another beat, and while a ring write to a profile is in progress.
 
 Requests take effect in acceptance order. Within one beat they take effect in
 port order, 0 first. Two requests of one beat to the same meter are merged into
@@ -264,7 +266,9 @@ reset. At each tick the phase counts up, and when it reaches the window it
 returns to 0 and ``W`` counts up. A ring write to a profile restarts its phase
 at 0 and leaves ``W`` as it is. The elapsed eighths at a tick are
 ``E = (8 * F) / window``, an integer from 0 to 7. The window clock runs only
-while the profile is in window mode.
+while the profile is in window mode. After a profile write the values kept for
+the previous tick equal the present ones, so no request is evaluated against a
+mix of the old and the new window.
 
 Token bucket update
 -------------------
@@ -272,8 +276,9 @@ Token bucket update
 A request with length ``len`` at tick ``t`` on a token-bucket meter with rate
 ``r`` and burst ``B``:
 
-1. ``d = (t - stamp) mod 65,536``. When ``d`` is 32,768 or more the stamp is
-   ahead of the tick, and ``d`` is taken as 0 and the stamp is kept.
+1. ``d = (t - stamp) mod 65,536``, the ticks elapsed since the last update.
+   When ``d`` is 32,768 or more the stamp is ahead of the tick, and ``d`` is
+   taken as 0 and the stamp is kept.
 2. The refilled count is ``R = min(count + r * d, B)``, computed without
    overflow.
 3. The request conforms when ``R - D >= 0``, where ``D`` is the sum of lengths
@@ -294,8 +299,8 @@ limit ``L``, window number ``W`` and elapsed eighths ``E`` at tick ``t``:
 
 1. ``d = (W - stamp) mod 65,536``. ``d = 0``: the counts stand. ``d = 1``:
    the previous count takes the current count and the current count is 0.
-   ``2 <= d < 32,768``: both counts are 0. ``d >= 32,768``: the stamp is
-   ahead of the profile's window, the counts stand and the stamp is kept.
+   ``d = 65,535``: the stamp is one window ahead, the counts stand and the
+   stamp is kept. Any other ``d``: both counts are 0.
 2. The estimate is ``A = current + (previous * (8 - E)) / 8``, truncated.
 3. The request conforms when ``A + S < L``, where ``S`` is the sum of lengths
    already added in this update.
@@ -310,12 +315,23 @@ fits the 20-bit previous field.
 Refresh
 -------
 
-Each bank refreshes one of its meters per tick, address after address, so that
-every stamp stays within 32,767 ticks of the present. A refresh is an update
-with no request, at the tick before the one in which it runs. Refresh is
-invisible at the ports: a token-bucket refill over two intervals equals the
-refill over their sum, and a window's state follows from the profile's window
-clock alone. A ring read can see a word that a refresh has rewritten.
+Each bank refreshes one of its words per tick, in address order, so every
+word is updated at least once every 130 ticks and its stamp never falls more
+than 32,767 ticks behind. A refresh is an update with no request, evaluated at
+the tick before the one in which it runs, so it never takes effect ahead of an
+older request. It can run after a request of the present tick, whose stamp it
+then finds one tick or one window ahead and keeps.
+
+Refresh is invisible at the ports. A token-bucket refill over two intervals
+equals the refill over their sum, and a window meter's state follows from its
+stamp and its profile's window clock alone. You can therefore predict every
+conform bit without modelling the refresh, taking ``d`` in the token-bucket
+rule as the true number of ticks since the meter's last update. Two cases are
+the exception. A stamp that the ring writes more than 32,600 ticks behind the
+present, or a window stamp that it writes ahead of the profile's window number,
+gives a free outcome, because the refresh can reach the word at any tick of its
+pass. A ring read can return a word that a refresh has rewritten, with a later
+stamp and the refill or window roll applied.
 
 Register ring
 -------------
@@ -363,18 +379,30 @@ The node handles an incoming flit as follows:
 
 A response carries the request's space and index, hop count 0, and for a read
 the data read. A profile index above 15 is refused with status "bad address".
-A write response carries data 0. The ring register drives ``ring_out_valid``
+A meter write response carries data 0. A profile write response carries in
+data[15:0] the tick at which the write took effect, and 0 above. The status
+field of an incoming request is ignored, and so are data bits [63:25] of a
+profile write. The ring register drives ``ring_out_valid``
 low while the ring side is in reset, and the node then neither takes nor
 passes flits.
 
-An access crosses to the core side and back by a four-phase handshake. A ring
-access to a meter word waits until the bank holding it has no group in flight,
-and the bank starts no new group until a write is in the memory. A ring access
-to a profile waits until no bank has a group in flight. An access therefore
-falls between two groups of the meter or profile that it touches. A request
-whose response left the block before the ring request entered the node sees
-the old contents, and a request accepted after the ring response left the node
-sees the new contents. For requests in between, the order is free.
+An access crosses to the core side and back by a four-phase handshake.
+
+A meter access stops the bank holding the meter from starting new groups,
+waits until its pipe and result history are empty (at most 16 cycles), and
+then reads or writes the word. The bank starts nothing else until a write is
+in the memory. The access therefore falls between two groups of that bank. A
+request whose response left the block before the ring request entered the node
+sees the old word, and a request accepted after the ring response left the node
+sees the new word. For requests in between, the order is free.
+
+A profile write stops the block from accepting requests (``reqP_ready`` falls),
+waits until the beat buffer, every bank queue and every bank pipe are empty,
+writes the profile, and then lets requests in again. Every request accepted
+before ``reqP_ready`` fell is evaluated with the old profile, and every request
+accepted after it rose again with the new one. The tick returned in the
+response is the tick at which the profile's window clock restarted. A profile
+read neither waits nor stops anything.
 
 Resets
 ------
@@ -410,6 +438,20 @@ offered in the first cycle in which ``reqP_ready`` is high is accepted and
 carries tick 0. A ring request that reaches the node in the first ring cycle
 after its reset is handled normally.
 
+The ring side learns that the core is ready through a synchronizer, so a ring
+request that reaches the node in the first three ``ring_clk`` cycles after
+``reqP_ready`` first rises can still be answered "core in reset". From the
+fourth cycle on it is taken.
+
+When the ring side is reset while the core side performs an access, the core
+side finishes that access but never acknowledges it. A request that the ring
+raises after its reset is therefore always answered with its own result. A
+write taken by the node shortly before ``ring_rst_n`` falls may or may not be
+performed, and no response returns for it. A read or write whose
+acknowledgement the ring side has already seen when ``rst_n`` falls completes
+with status ok or "core in reset". In both cases the order is free, and you
+can read the word back to learn the outcome.
+
 Header bus
 ----------
 
@@ -417,7 +459,10 @@ Header bus
 ``hdr_in_data`` exactly two ``clk`` edges later. The data registers load only
 when valid is high, so ``hdr_out_data`` holds the last valid word in between.
 During a core reset the valid stages are cleared, and headers in them are
-lost. Assert ``rst_n`` only together with the parser's reset.
+lost. Headers offered at the first three ``clk`` edges after ``rst_n`` rises
+may also be lost, because the synchronized reset releases two edges later.
+``hdr_out_data`` is undefined until the first valid header has passed. Assert
+``rst_n`` only together with the parser's reset.
 
 Scan
 ----
