@@ -1,0 +1,214 @@
+// Ring access, core side
+
+module mtr_ring_access import mtr_pkg::*; #(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic ring_reset,
+  input  logic [TICK_BITS-1:0] tick,
+  input  logic tick_advance,
+
+  input  logic access_request,
+  input  logic access_write,
+  input  logic access_space,
+  input  logic [INDEX_BITS-1:0] access_index,
+  input  logic [WORD_BITS-1:0] access_data,
+  output logic access_acknowledge,
+  output logic [1:0] access_status,
+  output logic [WORD_BITS-1:0] access_read_data,
+
+  output logic freeze,
+  input  logic ingress_empty,
+  input  logic [BANKS-1:0][2:0] queue_free,
+  output logic hold,
+  input  logic [BANKS-1:0] bank_idle,
+  output logic [BANKS-1:0] bank_request,
+  output logic bank_write,
+  output logic [ADDR_BITS-1:0] bank_addr,
+  output logic [WORD_BITS-1:0] bank_write_data,
+  input  logic [BANKS-1:0] bank_done,
+  input  logic [BANKS-1:0][WORD_BITS-1:0] bank_read_data,
+
+  output logic [3:0] profile_index,
+  output logic profile_write,
+  output profile_t profile_write_data,
+  input  logic profile_write_valid,
+  input  profile_t profile_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PROFILE,
+    DRAIN,
+    HOLD,
+    WRITE,
+    METER,
+    ACKNOWLEDGE
+  } state_t;
+
+  state_t state;
+  logic request_live;
+  logic stale;
+  logic abandoned;
+  logic write;
+  logic [INDEX_BITS-1:0] index;
+  logic [WORD_BITS-1:0] data;
+  logic [2:0] bank;
+  logic queues_empty;
+  logic write_ready;
+  logic meter_done;
+  logic performing;
+  logic finish;
+  logic [TICK_BITS-1:0] write_tick;
+
+  // The ring reset takes priority over the request level
+  assign request_live = access_request & ~ring_reset;
+
+  // Copy the held flit when the access starts
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_live) begin
+      write <= access_write;
+      index <= access_index;
+      data <= access_data;
+    end
+  end
+
+  assign bank = index[2:0];
+  assign bank_write = write;
+  assign bank_addr = index[INDEX_BITS-1:3];
+  assign bank_write_data = data;
+  assign profile_index = index[3:0];
+  assign profile_write_data = data[PROFILE_BITS-1:0];
+
+  // Every queue has drained once none holds a group after this cycle
+  always_comb begin
+    queues_empty = ingress_empty;
+    for (int b = 0; b < BANKS; b++) begin
+      if (queue_free[b] != 3'(QUEUE_DEPTH)) begin
+        queues_empty = 1'b0;
+      end
+    end
+  end
+
+  // Finish a profile write once every bank pipe is empty under hold
+  assign write_ready = state == WRITE && (&bank_idle);
+  assign profile_write = write_ready & ~rst;
+  assign meter_done = state == METER && (|(bank_done & bank_request));
+  assign performing = state == DRAIN || state == HOLD || state == WRITE || state == METER;
+  assign finish = write_ready | meter_done;
+
+  // Report the tick from which the new window phase counts
+  assign write_tick = tick + {{(TICK_BITS - 1){1'b0}}, tick_advance};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      stale <= 1'b1;
+      abandoned <= 1'b0;
+      freeze <= 1'b0;
+      hold <= 1'b0;
+      bank_request <= '0;
+      access_acknowledge <= 1'b0;
+      access_status <= STATUS_CORE_RESET;
+      access_read_data <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          abandoned <= 1'b0;
+          if (!request_live) begin
+            stale <= 1'b0;
+          end else if (stale) begin
+            // A request level still high after a core reset is answered, not performed
+            access_status <= STATUS_CORE_RESET;
+            access_read_data <= '0;
+            access_acknowledge <= 1'b1;
+            state <= ACKNOWLEDGE;
+          end else if (!access_space && access_index > 10'd15) begin
+            access_status <= STATUS_BAD;
+            access_read_data <= '0;
+            access_acknowledge <= 1'b1;
+            state <= ACKNOWLEDGE;
+          end else if (!access_space) begin
+            state <= PROFILE;
+          end else begin
+            bank_request[access_index[2:0]] <= 1'b1;
+            state <= METER;
+          end
+        end
+
+        // Read at once, refuse a bad write, or stop requests for a good one
+        PROFILE: begin
+          if (!write) begin
+            access_status <= STATUS_OK;
+            access_read_data <= {{(WORD_BITS - PROFILE_BITS){1'b0}}, profile_read_data};
+            access_acknowledge <= request_live;
+            state <= request_live ? ACKNOWLEDGE : IDLE;
+          end else if (!profile_write_valid) begin
+            access_status <= STATUS_BAD;
+            access_read_data <= '0;
+            access_acknowledge <= request_live;
+            state <= request_live ? ACKNOWLEDGE : IDLE;
+          end else begin
+            freeze <= 1'b1;
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (queues_empty) begin
+            hold <= 1'b1;
+            state <= HOLD;
+          end
+        end
+
+        // Give hold one cycle to stop the banks before idle is trusted
+        HOLD: begin
+          state <= WRITE;
+        end
+
+        WRITE: begin
+          if (write_ready) begin
+            freeze <= 1'b0;
+            hold <= 1'b0;
+            access_status <= STATUS_OK;
+            access_read_data <= {{(WORD_BITS - TICK_BITS){1'b0}}, write_tick};
+          end
+        end
+
+        METER: begin
+          if (meter_done) begin
+            bank_request <= '0;
+            access_status <= STATUS_OK;
+            access_read_data <= write ? '0 : bank_read_data[bank];
+          end
+        end
+
+        ACKNOWLEDGE: begin
+          if (!request_live) begin
+            stale <= 1'b0;
+            access_acknowledge <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // After a ring reset the access is finished but never acknowledged
+      if (finish) begin
+        if (abandoned || !request_live) begin
+          state <= IDLE;
+        end else begin
+          access_acknowledge <= 1'b1;
+          state <= ACKNOWLEDGE;
+        end
+      end else if (performing && !request_live) begin
+        abandoned <= 1'b1;
+      end
+    end
+  end
+
+endmodule
