@@ -1,0 +1,309 @@
+Hemipode-MTR design review
+==========================
+
+The plan of the block was reviewed against its requirements before any design
+work. Each finding below comes with a case worked through the plan step by
+step, and the plan was changed for each finding except where the table gives
+the reason for none. The findings cover ordinary operation (O), limits, errors
+and mode changes (L), and budgets (B). *Hemipode-MTR specification* is the plan
+after these changes.
+
+Testbench runs are selected with ``+test=NAME``. The four-state simulation
+after reset, the floorplan check in CI and the placement run come with the
+first full pass through the flow, and their rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - A window meter is hit every second cycle across a window boundary.
+       Either the forwarded word is used without a roll, and the estimate
+       counts the old previous window again, or the stale SRAM word is rolled
+       and the forwarded group's length is lost.
+     - L1 rolls a forwarded word too. It chooses between the same window, a
+       roll made by the forwarded group and a roll made by this group, and
+       writes the new window number.
+     - ``+test=hot``, a window meter at distances 2 to 7 across a roll
+   * - O2
+     - moderate
+     - A refresh or ring group enters B0 one cycle behind a request group for
+       the same meter. It cannot be forwarded, and it writes back the word
+       from before the request, so the debits are lost.
+     - The same-meter check in B0 covers queued, refresh and ring groups, and
+       B1 keeps the meter address of all three.
+     - ``+test=refresh_ring``, a hot meter while its refresh comes up, and a
+       ring read of a hot meter
+   * - O3
+     - moderate
+     - A history of the last five groups keeps a result from hundreds of
+       cycles earlier. L1 forwards it with one tick of refill, and the group
+       is refilled short.
+     - The history is a five-slot shift register that advances every cycle,
+       with bubbles entering invalid, so it covers distances 2 to 6 and no
+       more. The clock gate stays open until it is empty.
+     - ``+test=hot``, one meter at distances 2 to 8 with idle cycles between
+   * - O4
+     - moderate
+     - A window limit of ``200 << 13`` lets the current count reach 1,600,000.
+       That does not fit the 20-bit previous count at the roll, and the next
+       window admits too much.
+     - Window limits are at most 1,032,192 bytes, so the current count always
+       fits. A larger limit is refused with "bad value".
+     - ``+test=profiles``, both ends of the range, accepted and refused
+   * - O5
+     - minor
+     - Counted from the accepting edge the latency is 11 cycles, not 10, and
+       a refresh in the same cycle adds one.
+     - The specification states 11 and allows at most two added wire stages.
+     - ``+test=latency``, figure ``idle_latency_cycles`` at most 14
+   * - L1
+     - serious
+     - While the 128-cycle clear after a core reset is running, the ring can
+       read and write meter words and the refresh can use the write port. A
+       ring write is then overwritten by the clear, and a read returns an
+       uncleared word.
+     - Core ready (reset released and clear finished) gates ring access,
+       which gets "core in reset" until then, and the timebase and refresh,
+       as well as ready.
+     - ``+test=core_reset``, ring write and read in the first cycle after
+       ``rst_n`` rises. Four-state simulation after reset, with the first
+       full pass.
+   * - L2
+     - serious
+     - A registered ready with a synchronous reset is still high at the edge
+       after ``rst_n`` falls and at one or two edges more, so requests are
+       accepted and lost. The ring node takes and drops requests addressed
+       to it in the same way.
+     - The reset synchronizers assert asynchronously (flops with asynchronous
+       clear, not on the chains). Their output forces ready low, stops the
+       ring node and clears header valid in the same cycle. The asynchronous
+       path has a written exception.
+     - ``+test=core_reset`` and ``+test=ring_reset``, each reset alone in
+       mid-traffic, with an assertion that no transfer is accepted during
+       reset, and an access in the first cycle after each reset ends
+   * - L3
+     - moderate
+     - A core reset just after the core raised acknowledge clears the
+       response, and the ring side reads status ok with data 0. A core reset
+       shorter than a ring cycle is missed by the ring side, and the
+       handshake hangs.
+     - Each reset's copy in the other domain asserts asynchronously and takes
+       priority. The response status resets to "core in reset", and a side
+       leaving reset answers a request level that is still high with that
+       status.
+     - ``+test=core_reset``, a reset just after acknowledge, and a reset of a
+       few core cycles during a ring read
+   * - L4
+     - moderate
+     - A ring write changes a meter's profile or sets an old stamp, and the
+       next group two cycles behind forwards the word with the old profile's
+       one-tick refill.
+     - After a ring meter write the bank starts nothing until the word is in
+       the SRAM, and ring results are never forwarded.
+     - ``+test=refresh_ring``, a ring write of a hot meter (new profile, old
+       stamp) with traffic right after it
+   * - L5
+     - moderate
+     - A window of 65,536 ticks never rolls with a 16-bit stamp, and a window
+       mantissa of 0 divides by zero.
+     - Windows are 1 to 32,768 ticks. Other encodings are refused with "bad
+       value".
+     - ``+test=profiles``, both ends of the range, accepted and refused
+   * - L6
+     - minor
+     - A core reset drops the parser's headers that are in the two stages or
+       arrive during the reset.
+     - No change to the logic. The stages reset with the core, and the
+       integration notes require ``rst_n`` to be asserted only with the
+       parser's reset.
+     - ``+test=header`` and ``+test=core_reset``, header valid low during
+       reset
+   * - L7
+     - minor
+     - After a reset no bank work is pending, so the pipe clock gate stays
+       shut and the 128 clear writes are never clocked.
+     - The clear and the synchronized reset open each bank's clock gate.
+     - Four-state simulation after reset with no unknown conform bit, with
+       the first full pass
+   * - B1
+     - serious
+     - The outline was sized from the netlist before scan, with 11,000 flops.
+       The plan's registers come to about 16,600 scan flops, so placement
+       would start near 59% rather than 52%.
+     - The outline is computed at RTL freeze from the scan-mapped netlist
+       with the SRAMs. The estimate becomes about 20,800 um2, or about
+       132 x 158 um.
+     - Floorplan check in CI, starting utilization of 52% from the placed
+       netlist, with the first full pass
+   * - B2
+     - moderate
+     - Four tiles with 21 um of logic and an SRAM each, plus two header
+       columns, need 125.4 um in a 124 um outline, and the bank logic would
+       sit at 98% local density.
+     - Tiles are sized from the bank's area (about 29 x 59 um with the SRAM),
+       the SRAM band lies against the spine, and the outline holds the sum of
+       the regions with their halos.
+     - Placement run, local density and congestion at global route, with the
+       first full pass
+   * - B3
+     - moderate
+     - Setting ``QUEUE_DEPTH`` from the size estimate would pick depth 2 from
+       a 57,000-cell estimate, where the throughput estimate (3.54) clears
+       the 3.5 bar by 1%, or depth 6 just to add cells.
+     - None. The requirements accept depths 2 to 6 after trial synthesis and
+       give the size as an estimate to aim at. The throughput bar follows the
+       depth (3.8 at 3 to 6, 3.5 at 2), and the testbench must show it.
+     - ``+test=workload``, figure ``updates_per_kcycle`` against the bar for
+       the chosen depth
+
+Changes from the interface description
+--------------------------------------
+
+*Hemipode-MTR interface* made four rules more precise than the plan. Each
+came from a case in which the plan's outcome depended on something that you
+cannot see at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Change
+     - Case that motivated it
+     - Covered by
+   * - A request is evaluated at the tick of its acceptance, carried as one
+       tick bit
+     - A request that waits in a full queue across a tick boundary got one
+       tick more refill than the same request without the wait.
+     - ``+test=backpressure``, ``+test=workload``
+   * - Refresh runs at the previous tick
+     - A refresh that overtakes a queued request from the previous tick
+       wrote the newer tick as stamp, and the request was then refilled to
+       the newer tick.
+     - ``+test=refresh_ring``
+   * - Window clocks per profile, with aligned windows
+     - With a window start kept per meter, a refresh of a meter whose window
+       had lapsed started a new window at the refresh's tick, and later
+       estimates depended on when the sweep reached the meter.
+     - ``+test=refresh_ring``, ``+test=hot``
+   * - The stamp field of a window meter holds its window number
+     - With the window's start tick as stamp, each group needed the tick
+       difference divided by the window to find the roll and the elapsed
+       eighths, a divider in each bank pipe.
+     - ``+test=hot``, ``+test=refresh_ring`` with stamp wrap
+
+Review of the interface description
+-----------------------------------
+
+The changes above were reviewed in the same way, against the requirements, the
+plan and the interface description alone. The description was corrected for
+every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A refresh issued late in tick t (evaluated at t - 1) is forwarded at
+       distance 5 to a request of tick t + 1, a gap of two ticks. A refresh
+       at t - 1 can also follow a request of tick t, so the forwarded stamp is
+       one tick ahead. A forward path that knows only gaps of 0 and 1 refills
+       wrongly in both cases.
+     - L1 compares the forwarded stamp with the group's tick: token bucket
+       gaps of 0, 1 and 2 ticks (rate and twice the rate prepared in B2) or
+       ahead; window stamps equal, one behind, one ahead, or else cleared.
+     - ``+test=hot`` and ``+test=refresh_ring``, hot meters through refresh
+       slots, late refreshes and a stamp written ahead
+   * - C2
+     - serious
+     - The ring side is reset while the core side drains a bank for a write.
+       A read raised right after the ring reset is answered by the write's
+       late acknowledge, with the write's data.
+     - The core side finishes an access during which the ring side was reset
+       but never acknowledges it.
+     - ``+test=ring_reset``, a ring reset during a meter write under traffic,
+       then a read and a write at once
+   * - C3
+     - serious
+     - A profile write entering the node late in a tick takes effect in that
+       tick or the next, which changes the window phase and every later
+       estimate, and requests already queued can be evaluated against a
+       window clock that has just restarted.
+     - A profile write stops request intake, drains the beat buffer, queues
+       and pipes, and returns the tick at which it took effect. The values
+       for the previous tick equal the present ones after a write.
+     - ``+test=profiles`` and ``+test=refresh_ring``, window profiles written
+       at any cycle of a tick, predicted from the returned tick
+   * - C4
+     - moderate
+     - A meter idle for 40,000 ticks is refreshed by the block but looks
+       "ahead" to a model that takes the stamp difference modulo 65,536. A
+       stamp written far behind gives an outcome that depends on where the
+       refresh pass is.
+     - The model takes the true ticks since the last update. Stamps written
+       more than 32,600 ticks behind, and window stamps written ahead, give a
+       free outcome.
+     - ``+test=refresh_ring``, stamp wrap by ring writes within the stated
+       range
+   * - C5
+     - moderate
+     - A ring access in the first ring cycle after the core becomes ready
+       meets the synchronizer's delay and gets "core in reset".
+     - The first three ring cycles after ``reqP_ready`` rises may still answer
+       "core in reset".
+     - ``+test=core_reset``, ring access right after the clear
+   * - C6
+     - moderate
+     - A token-bucket profile is rewritten as a window profile. Its meters'
+       stamps look up to 32,767 windows ahead and their counts stand for
+       seconds.
+     - Only a window stamp exactly one window ahead stands. Every other
+       difference clears both counts.
+     - ``+test=profiles``, a mode change with traffic after it
+   * - C7
+     - minor
+     - A ring write taken just before a ring reset, and an access whose
+       acknowledge was seen just before a core reset, had no stated outcome.
+     - Both are stated as free, to be learned by reading back.
+     - ``+test=ring_reset`` and ``+test=core_reset`` read back
+   * - C8
+     - minor
+     - The bound of 64 cycles from acceptance to B2 is close to the worst case
+       with queue depth 6, hot meters and ring drains (about 58 cycles).
+     - The forward path accepts a gap of two ticks (C1), so only the tick bit
+       depends on the bound. The bound is derived in the specification.
+     - ``+test=backpressure`` with ring accesses
+   * - C9
+     - minor
+     - A ring access that waits for an empty bank never completes under a hot
+       meter, because nothing stops new groups.
+     - A pending meter access stops the bank from starting groups, and a
+       profile write stops request intake. The drain takes at most 16 cycles
+       after the queues are empty.
+     - ``+test=refresh_ring``, ring access under sustained traffic
+   * - C10
+     - minor
+     - Headers offered in the first edges after ``rst_n`` rises are lost while
+       the synchronized reset is still asserted, and the output data before the
+       first header was unstated.
+     - Headers at the first three edges may be lost, and ``hdr_out_data`` is
+       undefined until the first valid header.
+     - ``+test=header``
+   * - C11
+     - minor
+     - A profile write with data bits above 24 set, or a request with a
+       status field, had no stated outcome.
+     - Both are ignored.
+     - ``+test=profiles``
