@@ -1,7 +1,7 @@
 // Rate-meter array
 
 module mtr import mtr_pkg::*; #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,
