@@ -1,0 +1,59 @@
+# Tool commands for the Makefile
+
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 4
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 8
+
+comma := ,
+space := $(subst x,,x x)
+
+# Tool versions, part of each stage's stamp
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Synthesis
+# $(call synthesize,OUT): netlist, reports and equivalence stages in OUT.
+define synthesize
+gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) 2>&1 | tee $(1)/synth.log
+endef
+
+# Layout
+# $(call run_layout,SCRIPT,LOG): one flow script with a fixed thread count, so that runs repeat exactly.
+define run_layout
+THREADS=$(LAYOUT_THREADS) laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit -log $(2) $(1)
+endef
+
+# Simulation
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS): compile and run at once in four states.
+define simulate
+poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
+endef
+
+# Equivalence reference
+# $(call equiv_reference,OUT,REMOVED_PORTS): the RTL as a flat word-level reference.
+define equiv_reference
+gatesyn ref --top mtr $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach port,$(2),--remove-port $(port)) \
+  --findings $(1)/ref.findings -o $(1)/ref.v $(RTL)
+endef
+
+# Equivalence job
+# $(call equiv_job,DIR,EXTRA): the common job with the libraries copied beside it and any extra keys.
+define equiv_job
+mkdir -p $(1)/in/lib
+cp $(SS_LIBS) $(1)/in/lib/
+{ cat tools/equiv.yaml; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(notdir $(SS_LIBS)),'in/lib/$(lib)'))]"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  $(if $(2),echo "$(2)";) } > $(1)/job.yaml
+endef
+
+# Equivalence run
+# $(call check_equivalence,DIR): run in the real folder, since the checker refuses paths through links,
+# and pass only on exit 0.
+define check_equivalence
+cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
