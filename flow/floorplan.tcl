@@ -281,13 +281,15 @@ foreach {side pattern x1 x2} $header_columns {
 }
 
 # Keep a channel between the SRAM pairs
-# It is left free of cells for the crossbar's north-south wires.
+# It is left free of cells for the crossbar's north-south wires. The blockage is soft because tap cells
+# of the rows below it are fixed inside it, and a hard one fails the legality check.
 set channel_width 2.16
 set channel_middle [expr {$left + $column_width + 2 * $tile_width}]
 foreach {y1 y2} [list $bottom $spine_bottom $spine_top [expr {$top - $north_strip}]] {
-  odb::dbBlockage_create $block \
+  set channel [odb::dbBlockage_create $block \
     [expr {round(($channel_middle - $channel_width / 2) * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round(($channel_middle + $channel_width / 2) * $dbu)}] [expr {round($y2 * $dbu)}]
+    [expr {round(($channel_middle + $channel_width / 2) * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $channel setSoft
 }
 
 source $flow_dir/pdn.tcl

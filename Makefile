@@ -1,0 +1,128 @@
+# Hemipode-MTR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := build
+SIGNOFF := signoff/mtr.toml
+RTL := rtl/mtr_pkg.sv $(filter-out rtl/mtr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/mtr_func.sdc
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# SS libraries
+# LVT comes first because the first library sets the units, and the SRAM last because its Liberty is in ns
+# and pF.
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib)) \
+  $(LIB_DIR)/fakeregfile_128x64.lib
+export SS_LIBS
+
+include tools/tools.mk
+
+# Layout
+# flow/layout.mk sets LAYOUT (its build folder), FLOORPLAN_DEF, PLACED_DEF and PLACED_NETLIST (with the
+# scan chains), and the rules that make them from $(BUILD)/synth/mtr.v.
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+endif
+
+.PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
+.PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
+
+all: synth equiv bench early
+
+# Synthesis
+$(BUILD)/synth/inputs.stamp: FORCE
+	@scripts/stamp $@ -t "$(SYNTH_VERSION)" $(RTL) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER) $(SS_LIBS) tools/synth.tcl
+
+$(BUILD)/synth/mtr.v: $(BUILD)/synth/inputs.stamp
+	@echo "synthesis: $(words $(RTL)) RTL files into $@"
+	mkdir -p $(@D)
+	$(call synthesize,$(@D))
+
+synth: $(BUILD)/synth/mtr.v
+
+# Equivalence of the synthesized netlist
+$(BUILD)/equiv/synth/inputs.stamp: $(BUILD)/synth/mtr.v FORCE
+	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(BUILD)/synth/mtr.v $(RTL) tools/equiv.yaml
+
+$(BUILD)/equiv/synth/passed: $(BUILD)/equiv/synth/inputs.stamp
+	@echo "equivalence: $(BUILD)/synth/mtr.v against the RTL"
+	rm -rf $(@D)/in $(@D)/eqcheck.work.* $@
+	mkdir -p $(@D)/in
+	$(call equiv_reference,$(@D)/in,)
+	cp $(BUILD)/synth/mtr.v $(@D)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	$(call equiv_job,$(@D),)
+	$(call check_equivalence,$(@D))
+	touch $@
+
+EQUIV_RESULTS := $(BUILD)/equiv/synth/passed
+
+# Equivalence of the placed netlist
+# The scan outputs are taken off both sides, and scan enable is held low.
+ifdef PLACED_NETLIST
+$(BUILD)/equiv/place/inputs.stamp: $(PLACED_NETLIST) FORCE
+	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(PLACED_NETLIST) $(RTL) tools/equiv.yaml scripts/remove_port.tcl
+
+$(BUILD)/equiv/place/passed: $(BUILD)/equiv/place/inputs.stamp $(BUILD)/synth/mtr.v
+	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
+	rm -rf $(@D)/in $(@D)/eqcheck.work.* $@
+	mkdir -p $(@D)/in
+	$(call equiv_reference,$(@D)/in,scan_out)
+	tclsh scripts/remove_port.tcl $(PLACED_NETLIST) scan_out $(@D)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	$(call equiv_job,$(@D),constants: {scan_en: 0})
+	$(call check_equivalence,$(@D))
+	touch $@
+
+EQUIV_RESULTS += $(BUILD)/equiv/place/passed
+endif
+
+equiv: $(EQUIV_RESULTS)
+
+# Testbench
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF) --only $(BENCH_CHECKS)
+
+# Constraints before routing
+# They are judged on the placed DEF once the layout exists, else on the synthesized netlist.
+EARLY_INPUT = $(or $(PLACED_DEF),$(BUILD)/synth/mtr.v)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF) --early $(EARLY_INPUT)
+
+# Layout stages
+floorplan: $(or $(FLOORPLAN_DEF),layout-missing)
+
+place: $(or $(PLACED_DEF),layout-missing)
+
+layout-missing:
+	@echo "layout: flow/layout.mk is missing" >&2
+	@exit 1
+
+# Steps of continuous integration
+ci-bench: bench
+
+ci-place: place
+
+ci-equiv: equiv
+
+ci-early: early
+
+ci-floorplan: check-floorplan
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff $(LAYOUT)
+
+FORCE:
