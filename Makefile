@@ -90,17 +90,17 @@ endif
 equiv: $(EQUIV_RESULTS)
 
 # Testbench
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
-	signoff run $(SIGNOFF) --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # Constraints before routing
 # They are judged on the placed DEF once the layout exists, else on the synthesized netlist.
 EARLY_INPUT = $(or $(PLACED_DEF),$(BUILD)/synth/mtr.v)
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
 # Layout stages
 floorplan: $(or $(FLOORPLAN_DEF),layout-missing)
