@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run of the flow on the committed sources. Slacks are at SS with
+5% derates; hold is at FF. A dash means that the stage did not produce the
+figure. The record of each run that decided something is linked in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Synthesis, depth 4
+     - ``fababec``
+     - synthesis
+     - -868 (ideal, unbuffered)
+     - -1,311,590
+     - -
+     - -
+     - -
+     - 14,521
+     - :doc:`001-first-synthesis`
+   * - Synthesis, depth 2
+     - ``0997f2f``
+     - synthesis
+     - -209 (ideal, unbuffered)
+     - -
+     - -
+     - -
+     - -
+     - 13,403
+     - :doc:`001-first-synthesis`
+   * - Placement, depth 2, scan paths timed across clocks
+     - before ``ce83256``
+     - global placement
+     - -257.6
+     - -298
+     - -
+     - -
+     - -
+     - 15,294
+     - :doc:`002-first-placement`
+   * - Placement, depth 2
+     - ``0997f2f``
+     - global placement
+     - -57.4
+     - -980
+     - -
+     - -
+     - -
+     - 15,294
+     - :doc:`002-first-placement`
