@@ -34,6 +34,9 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
 
+# Project checks outside CI
+include checks/checks.mk
+
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 
