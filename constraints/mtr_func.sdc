@@ -88,8 +88,10 @@ set_false_path -hold -from $core_launch -to [get_clocks ring_clk]
 
 # Scan paths between the clocks
 # The ring-domain flops form one segment of a chain behind a lockup latch clocked by clk, and that chain ends
-# on a ring-domain flop. With scan_en held low no data crosses on these paths in functional use, so they are
-# cut here and timed in the shift mode, where both clocks run at 100 MHz together.
+# on a ring-domain flop. With scan_en held low no data crosses on these paths in functional use. The path into
+# the segment is a crossing like any other and keeps a bound of one ring period; the chain's end at its scan
+# output is cut. The shift mode times both, with both clocks at 100 MHz together.
 set ring_scan_inputs [get_pins -hierarchical u_ring_node.*/SI]
-set_false_path -from [get_clocks clk] -through $ring_scan_inputs
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to $ring_scan_inputs
+set_false_path -hold -from [get_clocks clk] -to $ring_scan_inputs
 set_false_path -from [get_clocks ring_clk] -to [get_ports scan_out*]

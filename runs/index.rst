@@ -59,3 +59,13 @@ column.
      - -
      - 15,294
      - :doc:`002-first-placement`
+   * - Placement, update loop with the forward choice in B3 (rejected)
+     - uncommitted, on ``0997f2f``
+     - global placement
+     - -63.7
+     - -476
+     - -
+     - -
+     - -
+     - 15,345 (81,942 cells in synthesis)
+     - :doc:`003-loop-restructure`
