@@ -38,7 +38,7 @@ first full pass through the flow, and their rows say so.
        from before the request, so the debits are lost.
      - The same-meter check in B0 covers queued, refresh and ring groups, and
        B1 keeps the meter address of all three.
-     - ``+test=refresh_ring``, a hot meter while its refresh comes up, and a
+     - ``+test=refresh``, a hot meter while its refresh comes up, and a
        ring read of a hot meter
    * - O3
      - moderate
@@ -56,7 +56,7 @@ first full pass through the flow, and their rows say so.
        window admits too much.
      - Window limits are at most 1,032,192 bytes, so the current count always
        fits. A larger limit is refused with "bad value".
-     - ``+test=profiles``, both ends of the range, accepted and refused
+     - ``+test=ranges``, both ends of the range, accepted and refused
    * - O5
      - minor
      - Counted from the accepting edge the latency is 11 cycles, not 10, and
@@ -107,7 +107,7 @@ first full pass through the flow, and their rows say so.
        one-tick refill.
      - After a ring meter write the bank starts nothing until the word is in
        the SRAM, and ring results are never forwarded.
-     - ``+test=refresh_ring``, a ring write of a hot meter (new profile, old
+     - ``+test=refresh``, a ring write of a hot meter (new profile, old
        stamp) with traffic right after it
    * - L5
      - moderate
@@ -115,7 +115,7 @@ first full pass through the flow, and their rows say so.
        mantissa of 0 divides by zero.
      - Windows are 1 to 32,768 ticks. Other encodings are refused with "bad
        value".
-     - ``+test=profiles``, both ends of the range, accepted and refused
+     - ``+test=ranges``, both ends of the range, accepted and refused
    * - L6
      - minor
      - A core reset drops the parser's headers that are in the two stages or
@@ -123,8 +123,8 @@ first full pass through the flow, and their rows say so.
      - No change to the logic. The stages reset with the core, and the
        integration notes require ``rst_n`` to be asserted only with the
        parser's reset.
-     - ``+test=header`` and ``+test=core_reset``, header valid low during
-       reset
+     - ``+test=core_reset``, header valid low during reset; every run checks
+       the header bus two edges later
    * - L7
      - minor
      - After a reset no bank work is pending, so the pipe clock gate stays
@@ -186,17 +186,17 @@ cannot see at the ports.
      - A refresh that overtakes a queued request from the previous tick
        wrote the newer tick as stamp, and the request was then refilled to
        the newer tick.
-     - ``+test=refresh_ring``
+     - ``+test=refresh``
    * - Window clocks per profile, with aligned windows
      - With a window start kept per meter, a refresh of a meter whose window
        had lapsed started a new window at the refresh's tick, and later
        estimates depended on when the sweep reached the meter.
-     - ``+test=refresh_ring``, ``+test=hot``
+     - ``+test=refresh``, ``+test=hot``
    * - The stamp field of a window meter holds its window number
      - With the window's start tick as stamp, each group needed the tick
        difference divided by the window to find the roll and the elapsed
        eighths, a divider in each bank pipe.
-     - ``+test=hot``, ``+test=refresh_ring`` with stamp wrap
+     - ``+test=hot``, ``+test=refresh`` with stamp wrap
 
 Review of the interface description
 -----------------------------------
@@ -224,7 +224,7 @@ every finding.
      - L1 compares the forwarded stamp with the group's tick: token bucket
        gaps of 0, 1 and 2 ticks (rate and twice the rate prepared in B2) or
        ahead; window stamps equal, one behind, one ahead, or else cleared.
-     - ``+test=hot`` and ``+test=refresh_ring``, hot meters through refresh
+     - ``+test=hot`` and ``+test=refresh``, hot meters through refresh
        slots, late refreshes and a stamp written ahead
    * - C2
      - serious
@@ -242,9 +242,9 @@ every finding.
        estimate, and requests already queued can be evaluated against a
        window clock that has just restarted.
      - A profile write stops request intake, drains the beat buffer, queues
-       and pipes, and returns the tick at which it took effect. The values
-       for the previous tick equal the present ones after a write.
-     - ``+test=profiles`` and ``+test=refresh_ring``, window profiles written
+       and pipes, and returns the tick at which it took effect, so no request
+       accepted before the write is evaluated after it.
+     - ``+test=ranges`` and ``+test=refresh``, window profiles written
        at any cycle of a tick, predicted from the returned tick
    * - C4
      - moderate
@@ -255,7 +255,7 @@ every finding.
      - The model takes the true ticks since the last update. Stamps written
        more than 32,600 ticks behind, and window stamps written ahead, give a
        free outcome.
-     - ``+test=refresh_ring``, stamp wrap by ring writes within the stated
+     - ``+test=refresh``, stamp wrap by ring writes within the stated
        range
    * - C5
      - moderate
@@ -271,7 +271,7 @@ every finding.
        seconds.
      - Only a window stamp exactly one window ahead stands. Every other
        difference clears both counts.
-     - ``+test=profiles``, a mode change with traffic after it
+     - ``+test=ranges``, a mode change with traffic after it
    * - C7
      - minor
      - A ring write taken just before a ring reset, and an access whose
@@ -292,7 +292,7 @@ every finding.
      - A pending meter access stops the bank from starting groups, and a
        profile write stops request intake. The drain takes at most 16 cycles
        after the queues are empty.
-     - ``+test=refresh_ring``, ring access under sustained traffic
+     - ``+test=refresh``, ring access under sustained traffic
    * - C10
      - minor
      - Headers offered in the first edges after ``rst_n`` rises are lost while
@@ -300,10 +300,10 @@ every finding.
        first header was unstated.
      - Headers at the first three edges may be lost, and ``hdr_out_data`` is
        undefined until the first valid header.
-     - ``+test=header``
+     - every run, which checks the header bus two edges later
    * - C11
      - minor
      - A profile write with data bits above 24 set, or a request with a
        status field, had no stated outcome.
      - Both are ignored.
-     - ``+test=profiles``
+     - ``+test=ranges``

@@ -10,6 +10,43 @@ and reset pins are on the south edge. What the ports do is specified in
 *Hemipode-MTR interface*, and the design behind them in *Hemipode-MTR
 specification*.
 
+Outline and pins
+----------------
+
+The outline is derived from the netlist at 52% starting utilization and is
+fixed at RTL freeze. The first placement gave a die of 155.952 x 187.110 um
+(run record *First placement*), and you should plan for that size until the
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 34
+
+   * - Edge
+     - Pins
+     - Layer
+     - Arrangement
+   * - West
+     - ``hdr_in_valid``, ``hdr_in_data`` (513)
+     - M4
+     - One pin per standard-cell row (0.27 um pitch), centred on the edge
+   * - East
+     - ``hdr_out_valid``, ``hdr_out_data`` (513)
+     - M4
+     - In the same rows as the matching west pins
+   * - North
+     - ``reqP_*`` and ``rspP_*`` (152)
+     - M5
+     - The 38 pins of port ``P`` spread over the ``P``-th quarter of the
+       width inside the header columns, port 0 at the west
+   * - South
+     - Ring, scan, clocks and resets (209)
+     - M5
+     - Spread evenly over the core width
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for its supply
+mesh. No channel over it is reserved for chip wiring.
+
 Clocks
 ------
 
@@ -31,10 +68,10 @@ Clocks
 The block needs no phase or frequency relation between the two clocks, since
 all signals between them are synchronized inside it. The port budgets below
 are counted from the mean clock arrival at the block's port registers, so
-balance your clock tree to the block's insertion delay, which the Liberty
-views give. In scan shift both clocks run at 100 MHz. Drive them from one test
-clock in that mode, because one chain passes from the ``clk`` flops to the
-``ring_clk`` flops through a lockup latch.
+balance your clock tree to the block's insertion delay, which comes with the
+hand-off views. In scan shift both clocks run at 100 MHz. Drive them in phase
+from one test clock in that mode, because one chain passes from the ``clk``
+flops to the ``ring_clk`` flops through a lockup latch.
 
 Resets
 ------
@@ -48,13 +85,30 @@ asserted. The effect of each reset at the ports is listed in *Hemipode-MTR
 interface*, section Resets.
 
 Assert ``rst_n`` only together with the parser's reset. The two header stages
-reset with the core, so headers in them or arriving during the reset are lost.
+reset with the core, so headers in them or arriving during the reset are lost,
+and so are headers at the first three edges after the release.
 
 After ``rst_n`` is released, each bank clears its 128 meter words, and
 ``reqP_ready`` rises when the 128 cycles of the clear are over. Ring accesses
-in that time are answered with "core in reset" and have no effect. A ring
-reset alone leaves the meters running, and a core reset alone leaves the ring
-passing flits.
+until then, and for up to three ring cycles after ``reqP_ready`` rises, are
+answered with "core in reset" and have no effect. A ring reset alone leaves the
+meters running, and a core reset alone leaves the ring passing flits.
+
+A ring reset during an access to this node loses the response. The core side
+still finishes the access, so a write may or may not have taken effect, and
+you can read the word back to find out.
+
+Request flow control
+--------------------
+
+``reqP_ready`` is one register shared by the four ports. Besides reset and the
+clear, it falls when the beat buffer or a reorder buffer is nearly full, and
+for the whole of a profile write over the ring. A profile write stops request
+intake until every accepted request has left the bank pipes, then writes the
+profile and lets requests in again. Profile reads do not touch
+``reqP_ready``. A meter access holds only its own bank, for up to 12 cycles, so
+it lowers ``reqP_ready`` only if that bank's queue fills and the beats back up
+behind it.
 
 Port timing
 -----------
@@ -100,20 +154,28 @@ as short as 0. All ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a
      - ``ring_clk``
      - 2.0 ns
      - Output delay to the next ring node
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 222 ps
+     - Functional mode only, so that no endpoint is unconstrained
+
+In scan shift every port has 2.0 ns of a 10 ns period.
 
 All outputs come from registers. ``reqP_ready``, ``rspP_valid``,
-``hdr_out_valid`` and ``ring_out_valid`` are also forced low by their
-domain's reset through an asynchronous path, which is not timed. Each ring
-node adds one ``ring_clk`` cycle to the ring's latency.
+``hdr_out_valid`` and ``ring_out_valid`` are also forced low by their domain's
+reset through an asynchronous path, which is bounded by one period of its
+clock and not checked for hold. Each ring node adds one ``ring_clk`` cycle to
+the ring's latency.
 
 Header bus
 ----------
 
-The bus is 512 bits of data plus a valid bit, and it takes exactly two
-``clk`` cycles from the west pins to the east pins. Its width and latency
-belong to the parser's owner. The block places, scans and times the two
-stages, and any change to them has to come from the parser's side. The data
-stages load only when valid is high.
+The bus is 512 bits of data plus a valid bit, and it takes exactly two ``clk``
+cycles from the west pins to the east pins. Its width and latency belong to
+the parser's owner. The block places, scans and times the two stages, and any
+change to them has to come from the parser's side. Stage 1 stands in a 4 um
+column against the west pins and stage 2 in one against the east pins, one
+flop per row in pin order. The data stages load only when valid is high.
 
 Scan
 ----
@@ -134,32 +196,37 @@ Scan
      - Chain inputs
    * - ``scan_out[15:0]``
      - out
-     - Chain outputs, from the last flop of each chain
+     - Chain outputs, each driven by a buffer from the last element of its
+       chain
 
 There are two timed modes. In the functional mode ``scan_en`` is low and the
 clocks run at full rate. A capture cycle is a functional cycle and is covered
 by that mode. In shift ``scan_en`` is high and both clocks run at 100 MHz.
-The sixteen chains have lengths within 10% of each other, the ring flops form
-one segment at the end of one chain, and the synchronizer flops are on no
-chain. The chain lengths and their order come with the netlist.
+
+The chains are stitched after placement. The first placement gave sixteen
+chains of 1,149 to 1,150 flops (run record *First placement*). The scan flops
+have only an inverting output, so every link of a chain inverts the data, and
+your patterns must allow for that. The ring-domain flops form one segment at
+the end of one chain, behind a lockup latch. The synchronizer flops are on no
+chain. The order of every chain, from ``scan_in`` to ``scan_out``, comes with
+the netlist as a listing of its elements.
 
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh, ``VDD`` and ``VSS``.
-Connect your grid to them on M9. The block uses M1 to M7 for its signals
-and M8 and M9 for its mesh, and no channel over it is reserved for chip
-wiring.
+The supply pins are the M9 straps of the block's mesh, ``VDD`` and ``VSS``,
+1.6 um wide on a 21.6 um pitch. Connect your grid to them on M9.
 
-The block's static IR drop is limited to 2% of the supply on each rail, at
-the typical corner and with 1.8 mW for each SRAM. That drop is counted from
-the block's M9 pins inward. The drop of your grid down to those pins adds to
-it, so the chip's budget must leave room for the block's 2%.
+The block's static IR drop is limited to 2% of the supply on each rail, at the
+typical corner and with 1.8 mW for each SRAM. That drop is counted from the
+block's M9 pins inward. The drop of your grid down to those pins adds to it,
+so the chip's budget must leave room for the block's 2%.
 
 Hand-off views
 --------------
 
-The views are taken from the routed database after leakage recovery.
+The views are taken from the routed database after leakage recovery. The runs
+recorded so far stop after placement, so none of them has been written yet.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +241,12 @@ The views are taken from the routed database after leakage recovery.
    * - Liberty
      - Port timing at SS, TT and FF
    * - Netlist
-     - Gate-level Verilog with the scan chains stitched
+     - Gate-level Verilog with the scan chains stitched, and the chain
+       listing
    * - SPEF
      - Parasitics of the routed block
    * - SDC
      - The block's constraints for the functional and shift modes
 
 The SRAM has a typical timing model only, so its delays are the same at all
-corners, and any figure that rests on them is an estimate. The figures still to
-come, among them the outline, the cell count and the TT leakage by Vt before
-and after recovery, the insertion delay and the timing at each corner, are
-listed in the README.
+corners, and any figure that rests on them is an estimate.

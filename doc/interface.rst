@@ -266,9 +266,7 @@ reset. At each tick the phase counts up, and when it reaches the window it
 returns to 0 and ``W`` counts up. A ring write to a profile restarts its phase
 at 0 and leaves ``W`` as it is. The elapsed eighths at a tick are
 ``E = (8 * F) / window``, an integer from 0 to 7. The window clock runs only
-while the profile is in window mode. After a profile write the values kept for
-the previous tick equal the present ones, so no request is evaluated against a
-mix of the old and the new window.
+while the profile is in window mode.
 
 Token bucket update
 -------------------

@@ -8,15 +8,14 @@ window, as its profile says. The block takes up to four requests per cycle on
 a 900 MHz core clock (3.6 G updates/s) and returns a conform bit for each, in
 request order. It also carries the parser's 512-bit header bus from its west
 edge to its east edge through two register stages. The block is hardened in
-ASAP7 as one flat block, level and top module ``mtr``, of about 50,000 cells
-(estimate) and eight two-port 128x64 SRAMs (``fakeregfile_128x64`` from
-the ASAP7 platform).
+ASAP7 as one flat block, level and top module ``mtr``, with eight two-port
+128x64 SRAMs (``fakeregfile_128x64`` from the ASAP7 platform).
 
 Everything that you can see at the ports is specified in *Hemipode-MTR
 interface*, which you should read first. This document explains how the block
-produces that behaviour, where each part is placed, and how the main sizes and
-margins follow from the targets. Figures that come from runs (cell counts,
-slack, throughput) are kept in the table of the README, not here.
+produces that behaviour and how its sizes follow from the targets. Where the
+plan's estimates set a size they are kept and marked as estimates, next to
+what the runs measured.
 
 Targets
 -------
@@ -55,92 +54,98 @@ Targets
      - Rectangle 1.2 high to 1 wide at 52% starting utilization, fixed at RTL
        freeze
 
-The testbench reports two figures that are held to these targets. A sustained
-run on uniform random indexes prints ``FIGURE updates_per_kcycle N``, the
-accepted updates per 1,000 cycles, and the bar is 3,800 (3,500 at depth 2). A
-run without contention prints ``FIGURE idle_latency_cycles N``, the largest
-distance from accepting edge to response, and the bar is 14. The workload run
-must not print the latency figure, because its requests meet contention.
+The testbench reports two figures against these targets. A sustained run on
+uniform random indexes prints ``FIGURE updates_per_kcycle N``, the accepted
+updates per 1,000 cycles. A run without contention prints ``FIGURE
+idle_latency_cycles N``, the largest distance from accepting edge to response,
+and its bar is 14. The workload run must not print the latency figure, because
+its requests meet contention. The block is built with a queue depth of 2, so
+the throughput bar is 3,500.
 
 Data flow
 ---------
 
 The requests accepted at one edge form a beat. The beat is registered in the
-north strip, under the request pins. Dispatch in the spine merges the beat's
-requests to one meter into a group, takes a reorder tag for each request from
-its port's allocation count, and writes each group into the queue of bank
-``index[2:0]``. The bank reads the meter word, applies the whole group in one
-update, writes the word back and sends each request's conform bit to the
-reorder buffer of its port. The reorder buffers, also in the north strip,
-return the responses in request order.
+port registers, and each request gets its reorder entry in the next cycle, in
+acceptance order. Dispatch merges the beat's requests to one meter into a
+group and writes each group into the queue of bank ``index[2:0]``. The bank
+reads the meter word, applies the whole group in one update, writes the word
+back and sends each request's conform bit to the reorder buffer of its port.
+The reorder buffers return the responses in request order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 15 55 12
+   :widths: 18 46 18 18
 
    * - Unit
-     - Place
      - Function
-     - Cells (estimate)
+     - Cells (plan's estimate)
+     - Cells (first synthesis, depth 2)
    * - ``mtr_ingress``
-     - north strip
-     - Request registers and a beat buffer of two entries. Ready is a
-       register, and it is high when the beat buffer and all reorder buffers
-       have room for another beat.
+     - Port registers and a beat buffer of two entries. Ready is a register.
      - 700
+     - 681
    * - ``mtr_dispatch``
-     - spine
      - Merges the head beat into groups in port order, selects the bank,
-       checks credits and writes the groups.
+       checks credits and writes the groups
      - 2,000
+     - 6,545 with the top level's glue
    * - ``mtr_bank`` (8)
-     - bank tiles
-     - Group queue of ``QUEUE_DEPTH`` entries, the pipe from B0 to W, the
-       SRAM and one clock gate on the pipe registers
+     - Group queue of ``QUEUE_DEPTH`` entries, refresh, the B0 stage, the
+       pipe clock gate and the SRAM
      - 8 x 4,800
+     - 49,456
    * - ``mtr_meter_update``
-     - in each bank
-     - The two-cycle loop: forwarding, the one-tick refill, up to four
-       conform decisions, debit or add
+     - The stages from B1 to W, with the two-cycle loop and the result
+       history
+     - in the bank
      - in the bank
    * - ``mtr_profiles``
-     - spine
      - Sixteen profiles in flops with their window clocks, eight read ports
        and one ring write port
      - 3,500
+     - 8,848
    * - ``mtr_timebase``
-     - spine
-     - Tick counter (one tick every 64 cycles) and the refresh schedule
+     - Tick counter (one tick every 64 cycles) and the refresh window
      - 200
-   * - ``mtr_rob``
-     - north strip
+     - 58
+   * - ``mtr_rob`` (4)
      - One reorder buffer of 32 entries per port
      - 3,000
+     - 6,169
    * - ``mtr_header_pipe``
-     - west and east columns
      - The two header stages of 513 bits each
      - 1,100
+     - 2,573
    * - ``mtr_ring_node``
-     - south edge
      - Ring side of the register ring, on ``ring_clk``
      - 700
+     - 417
    * - ``mtr_ring_access``
-     - spine
      - Core side of the ring, reads and writes profiles and meter words
      - 500
+     - 976
 
 The SRAM, the clock gate and the synchronizers sit behind wrappers:
 ``mtr_sram_2p`` around ``fakeregfile_128x64``, ``mtr_clock_gate`` around the
-ASAP7 integrated clock gate, ``mtr_sync`` (two-flop synchronizer) and
-``mtr_reset_sync`` (asynchronous assertion, release after two clean edges).
-The unit estimates add up to about 50,000 cells before clock tree and repair,
-about 16,600 of them flops, and to about 57,000 once placed.
+ASAP7 integrated clock gate ``ICGx1_ASAP7_75t_R``, ``mtr_sync`` (two-flop
+synchronizer) and ``mtr_reset_sync`` (asynchronous assertion, release after
+two clean edges).
+
+The plan estimated about 50,000 cells and 16,600 flops before clock tree and
+repair. The first synthesis at depth 2 gave 75,744 cells and 18,402 flops
+(run record *First synthesis and the queue depth*). The banks take about 6,200
+cells each against 4,800, because every group carries four lengths and four
+reorder tags from B0 to L2 and the result history holds five whole words. The
+profiles take about 8,800 cells against 3,500, because each of the eight read
+ports returns, in the same cycle, a profile with its window clock at the
+present and the previous tick.
 
 Bank pipeline
 -------------
 
-Cycle 0 is the cycle that ends with the accepting edge. Each stage below is
-one register stage, and all eight banks run the same pipe.
+Cycle 0 is the cycle that ends with the accepting edge. Each stage is one
+register stage, and all eight banks run the same pipe.
 
 .. list-table::
    :header-rows: 1
@@ -151,88 +156,117 @@ one register stage, and all eight banks run the same pipe.
      - Work
    * - I0
      - 0
-     - Request registered into the beat buffer
+     - Request registered into the port registers at the accepting edge
    * - D1
      - 1
-     - Merge into groups, bank select, credit check, reorder tags, queue
-       write
+     - Reorder entries allocated. Merge into groups, bank select, credit
+       check, queue write. A beat that does not fit waits in the beat buffer.
    * - B0
      - 2
-     - Next group chosen (queue head, refresh or ring access), same-meter
-       check against B1 with a bubble on a match, SRAM read address
+     - Next group chosen (refresh or queue head), same-meter check against
+       B1 with a bubble on a match, SRAM read
    * - B1
      - 3
-     - SRAM read data registered
+     - SRAM read data. Group tick rebuilt from its tick bit, stamp
+       difference, prefix sums of the lengths
    * - B2
      - 4
-     - Tick from the group's tick bit, profile and window clock lookup,
-       stamp or window difference, elapsed eighths, prefix sums of the
-       lengths, one tick of refill
+     - Profile and window clock lookup, rate and burst decoded, the SRAM
+       word's window rolled or cleared, stamp-ahead check
    * - B3
      - 5
-     - Refill of the SRAM word (rate times difference, saturated at burst),
-       window roll and estimate of the SRAM word
+     - Refill of the SRAM word (rate mantissa times ticks, shifted by the
+       exponent and capped at 2^24). History match for the forward.
    * - L1
      - 6
-     - Forward select from the result history, one-tick refill or window
-       roll of a forwarded word, compares against the prefix sums
+     - Forward select, refill or roll of a forwarded word, cap at burst,
+       window estimate times eight, margins to the limit
    * - L2
      - 7
-     - Conform bits, new count, new word, results registered
+     - Conform bits and new count, results registered
    * - W, R1
      - 8
-     - SRAM write, results travel to the reorder buffers
+     - SRAM write from the first history slot, results registered at the
+       reorder buffers
    * - R2
      - 9
-     - Reorder buffer write
+     - Reorder buffer entry written
    * - O
      - 10
      - In-order retire, response register loaded at the end of the cycle
 
 The response is therefore seen 11 cycles after the accepting edge, against
-the specification's limit of 14. A refresh that takes the bank in the same
-cycle as the group adds one cycle. That leaves room for at most two wire
-stages if placement needs them, for example from dispatch to the far bank row
-and from the far bank row to the reorder buffers.
+the specification's limit of 14. A refresh or a same-meter bubble in the bank
+adds one cycle each. That leaves room for at most two wire stages if the
+layout needs them, for example from dispatch to the far bank row and from the
+far bank row to the reorder buffers.
 
 The update loop
 ---------------
 
 Two groups to the same meter are a distance ``k`` apart when the younger one
-enters B0 ``k`` cycles after the older one. The older group's new word is
-registered at the end of L2 (its cycle 7), just before a group at distance 2
-enters L1 in cycle 8. L1 and L2 therefore form a loop of two cycles, and
-back-to-back groups to one meter can update every second cycle. A group at
-distance 1 would need the word one cycle earlier, so B0 inserts one bubble
-when the group it is about to start has the same meter as the group in B1.
-This check covers whatever enters B0, whether a queued group, a refresh or a
-ring access.
+enters B0 ``k`` cycles after the older one. The older group's result is
+registered at the end of its L2 and sits in the first history slot when a group
+at distance 2 is in L1. L1 and L2 therefore form a loop of two cycles, and one
+meter can be updated every second cycle. A group at distance 1 would need the
+result a cycle earlier, so B0 holds back for one cycle any group whose meter is
+in B1. The check covers refresh groups as well as queued ones.
 
-The older group writes the SRAM in its cycle 8, while a younger group at
-distance ``k`` reads in its B0, ``k - 6`` cycles after that write. Distances
-7 and more therefore read the new word from the SRAM. Distances 2 to 6 read a
-stale word, and distance 6 reads in the cycle of the write, whose data is not
-relied on. The results of L2 go into a history of five slots that shifts
-every cycle, with bubbles entering as invalid slots. Each slot holds the
-result of one fixed distance from 2 to 6, and L1 takes the youngest slot whose
-meter matches. The history must shift each cycle rather than with each group,
-because a result kept across idle cycles would be forwarded with the wrong
+The older group writes the SRAM in W, six cycles after its B0. A younger group
+at distance 7 or more reads the new word. One at distance 2 to 6 reads a stale
+word (distance 6 reads in the cycle of the write) and takes the result from the
+history instead. The history has five slots and shifts every cycle, with
+bubbles entering as invalid slots, so each slot holds the result of one fixed
+distance from 2 to 6. B3 compares the group's address with the slots one cycle
+early, and L1 takes the youngest match. A history that advanced only with
+groups would keep results across idle cycles and forward them with the wrong
 refill.
 
-A forwarded word was written at most six cycles earlier, so its stamp is the
-group's tick or one tick older. It is one tick newer only when the younger
-group is a refresh at the previous tick, and that refresh changes nothing.
-The refill of a forwarded token-bucket word is therefore zero or one tick of
-rate. B2 prepares that amount, and the
-multiplier of B3 stays out of the loop. A forwarded window word needs at most
-one roll, because a window lasts at least one tick. L1 picks one of three
-cases: the same window, a roll already made by the forwarded group, or a roll
-made by this group. In a roll the previous count takes the current count, the
-current count restarts at zero, and the new window number is written.
+A forwarded word is at most six cycles old, but its stamp can still be two
+ticks behind the group or one tick ahead of it. A refresh is evaluated at the
+tick before the present one and can start as late as cycle 61 of a tick, so a
+request of the next tick but one can follow it at distance 5 and find a stamp
+two ticks old. A request that reached B0 close to its bound (see Time to B2)
+can leave the same gap to a request of the next tick but one. A refresh that
+follows a request of the present tick finds that request's stamp one tick
+ahead. L1 compares the forwarded stamp (the tick for a token bucket,
+the window number for a window) with the group's own:
 
-Ring results are never forwarded. A ring access to a meter word waits until
-the bank is idle (nothing in flight and the history empty), and the bank
-starts nothing new until a ring write is in the SRAM.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Forwarded stamp
+     - Token bucket
+     - Sliding window
+   * - Equal
+     - No refill
+     - Counts stand
+   * - One behind
+     - Refill of one rate, capped at burst
+     - Previous takes current, current is 0
+   * - Two behind
+     - Refill of twice the rate, capped at burst
+     - Both counts are 0
+   * - Anything else (one ahead)
+     - No refill, stamp kept
+     - Counts stand, stamp kept
+
+B2 decodes the rate and twice the rate is a shift, so the multiplier of B3
+stays out of the loop. A word read from the SRAM follows the rules of
+*Hemipode-MTR interface*. For a window that means that an equal stamp stands,
+one window behind rolls, exactly one window ahead stands, and anything else
+clears both counts.
+
+Ring results are never forwarded. A meter access starts only when its bank's
+pipe and history are empty, and the bank starts no group until the access is
+done (see Register ring).
+
+The loop is the block's critical path. The first placement missed by 57.4 ps
+from the forward select to the window estimate (run record *First placement*).
+A version that made the whole forward choice in B3 moved the worst path into
+B3 and cost about 6,200 cells, and it was rejected (run record *Update loop
+with the forward choice in B3*).
 
 Conform decisions
 -----------------
@@ -240,57 +274,48 @@ Conform decisions
 Within a group the requests are resolved in port order. In a token bucket a
 request conforms while the refilled count minus the lengths already debited is
 not negative, and in a window while the estimate plus the lengths already
-added is below the limit. Both quantities only move one way, so once a
-request fails, the later ones in the group fail too, and the conforming
-requests are always a prefix of the group. The bank uses this to avoid a chain
-of four dependent decisions. B2 forms the prefix sums ``P0 = 0``,
-``P1 = len0``, ``P2 = len0 + len1`` and so on, with the length of an empty
-port taken as 0. Request ``i`` then conforms when ``R - Pi >= 0`` (token
+added is below the limit. Both quantities move one way only, so the conforming
+requests are always a prefix of the group. B1 forms the prefix sums
+``P0 = 0``, ``P1 = len0``, ``P2 = len0 + len1`` and so on, with the length of an
+empty port taken as 0. Request ``i`` then conforms when ``R - Pi >= 0`` (token
 bucket) or ``A + Pi < L`` (window), and all four compares run side by side in
-L1. The new count is ``R - Pf`` or ``current + Pf``, where ``f`` is the first
+L2. The new count is ``R - Pf`` or ``current + Pf``, where ``f`` is the first
 port whose compare fails, or 4 when none fails.
+
+L1 forms the window estimate times eight, ``8 * current + previous * (8 - E)``,
+and L2 compares it with ``8 * (L - Pi)``. This gives the truncated estimate of
+the interface without a divider.
 
 Ticks, window clocks and refresh
 --------------------------------
 
-Four rules of *Hemipode-MTR interface* shape the pipe. Each one makes the
-result of a request depend only on what you can see at the ports.
+A request is evaluated at the tick of its accepting edge. The group carries
+bit 0 of that tick. B1 compares it with bit 0 of the present tick and takes the
+present tick on a match and the previous tick otherwise. B2 uses the same
+test to pick the window clock of the present or the previous tick. This is
+exact as long as each group reaches B2 within 64 cycles of its acceptance,
+which is derived under Sizes and margins.
 
-A request is evaluated at the tick of its accepting edge. A request that waits
-in a full queue across a tick boundary would otherwise get one tick more
-refill than the same request without the wait, and the testbench could not
-predict it. The group carries only bit 0 of the accepting tick. B2 compares it
-with bit 0 of the present tick and uses the present tick on a match and the
-previous tick otherwise. This is exact as long as each group reaches B2
-within 64 cycles of its acceptance, so that at most one tick boundary lies
-between. The worst case is worked out under Sizes and margins.
+Each bank refreshes one meter per tick, address after address, so stamps stay
+within about 130 ticks (or windows) of the present, far inside the 32,767 that
+the wrap rule allows. The refresh becomes due when the tick advances. It starts
+as soon as the queue is empty, or ahead of the queue head once it has waited
+32 cycles. It never starts in the last two cycles of a tick, so that it
+reaches B2 in the tick in which it started. It is evaluated at the tick before
+the present one, because it can overtake a queued request of the previous tick
+and must not be newer than that request. A token-bucket refill in two steps
+equals the refill in one, so refresh is invisible at the ports.
 
-Refresh runs at the tick before the present one. Without refresh the stamp
-of an idle meter would alias after 32,768 ticks (2.3 ms at 71.1 ns per tick).
-Each bank refreshes one meter per tick, address after address, so all stamps
-stay within about 130 ticks (or windows) of the present, far inside the
-32,767 that the wrap rule allows. A refresh goes ahead of the queue once it
-has waited a tick, so it can overtake a queued request from the previous
-tick. If the refresh used the present tick,
-that request would find a stamp ahead of it and would be refilled to the newer
-tick. At the previous tick the refresh is not newer than any request that
-reaches B2 after it, and it cannot change any later outcome. A token-bucket
-refill in two steps equals the refill in one, so refresh is invisible at the
-ports.
-
-Windows are aligned per profile. Each window profile has a window clock
-(a window number and a phase in ticks), kept beside the profiles in the spine.
-A window meter's stamp field holds the window number of its current count.
-The roll is then a compare of the difference with 0 and 1, the elapsed eighths
-come from the profile's phase, and no divider is needed in the pipe. Because a
-meter's windows start when its profile's windows start, its state follows from
-the profile's clock alone, and a refresh of an idle window meter changes
-nothing that a later request can see. With a window start kept per meter, a
-refresh would start a new window at the refresh's tick.
-
-The window clock that B2 receives holds the window number and the elapsed
-eighths at both the present and the previous tick, and the group's tick bit
-selects one pair.
+Windows are aligned per profile. Each window profile has a window clock, a
+window number and a phase in ticks, and a window meter's stamp field holds the
+window number of its current count. The roll is then a compare of the
+difference with 0, 1 and all ones. The elapsed eighths are kept with the phase
+by adding 8 to a remainder each tick and counting a carry when it reaches the
+window, with a small table for windows under eight ticks, so no divider is
+needed. The window clock runs only while the profile is in window mode. Each
+profile keeps its window number and eighths of the present and the previous
+tick for the banks. A ring write restarts the phase and the eighths and keeps
+the window number.
 
 Queues, credits and dispatch
 ----------------------------
@@ -298,64 +323,109 @@ Queues, credits and dispatch
 Each bank queues up to ``QUEUE_DEPTH`` groups and accepts up to four group
 writes per cycle, since four different meters of one beat can fall into the
 same bank. The bank reports its free slots on ``queue_free``, counting a slot
-that it pops in the same cycle. Dispatch uses that count to write into a slot
-in the cycle in which it empties. Counting only the registered queue state
-would lose a cycle whenever a queue is full, and at depth 2 it would drop the
-throughput estimate from 3.54 to 2.8 updates per cycle.
+that it pops in the same cycle, and dispatch writes into a slot in the cycle in
+which it empties. Counting only the registered queue state would lose a cycle
+whenever a queue is full, and at depth 2 it would drop the throughput estimate
+from 3.54 to 2.8 updates per cycle.
 
-Dispatch works on the head beat of the beat buffer. It writes each group
-whose bank has room, in port order within each bank. A group that does not fit
-stays with its beat, the beat leaves the buffer when its last group is
-written, and later beats wait behind it. Each meter lives in exactly one bank
-and the bank queues are first in, first out, so the updates of one meter are
-applied in acceptance order.
+Dispatch works on the head beat, which is the oldest stored beat or, when none
+is stored, the beat in the port registers. It writes each group whose bank has
+room, in port order within each bank. A group that does not fit stays with its
+beat, the beat leaves when its last group is written, and later beats wait
+behind it. Each meter lives in exactly one bank and the queues are first in,
+first out, so the updates of one meter are applied in acceptance order.
+
+Ready is computed one cycle ahead and counts a beat that may arrive at the
+coming edge, so the two-entry beat buffer never overflows. It follows that at
+most one earlier beat is still waiting for dispatch when a beat is accepted.
 
 Reorder buffers
 ---------------
 
 Each port has a reorder buffer of 32 entries, addressed by the reorder tag,
-which is the port's allocation count modulo 32. The entry is allocated at
-dispatch with the request's sequence number. The bank writes the conform bit
-when the group leaves L2, and any of the eight banks can write one entry of
-each port in the same cycle. The head entry retires when it is written, one
-response per port and cycle. Ready falls before any buffer could run out of
-entries, so the banks do not wait for a reorder buffer.
+which is the port's allocation count modulo 32. The entry is allocated in the
+cycle after acceptance with the request's sequence number. The bank's results
+are registered at the buffer in R1 and written in R2, and any of the eight
+banks can write one entry of each port in the same cycle. The head entry
+retires when it is written, one response per port and cycle. Ready falls while
+a buffer could not take another beat, counting no retirements to keep the
+ready path short. An accepted request therefore always has its entry, and the
+banks never wait for a reorder buffer.
 
 Profiles
 --------
 
-The sixteen profiles are 25-bit registers in the spine, with their encoding in
+The sixteen profiles are 25-bit registers, with their encoding in
 *Hemipode-MTR interface*, section Profiles. Each bank has a read port of its
 own. In B2 it sends ``profile_index`` and gets ``profile`` and
-``window_clock`` back in the same cycle. The ring writes one profile at a
-time, after all banks have gone idle.
+``window_clock`` back in the same cycle.
 
 Every token-bucket encoding is valid, because a rate or burst of at most
 ``255 << 15`` (8,355,840) fits the signed 24-bit count. Window profiles have
-two limits. The window must be 1 to 32,768 ticks, which rules out a mantissa
-of 0 and keeps the phase within 15 bits. The limit must be at most 1,032,192
-bytes (``2^20 - 2^14``). A request is admitted only below the limit and adds
-at most 16,383 bytes, so the current count stays at most 1,048,574 and always
-fits the 20-bit previous field after a roll. A ring write outside these
-limits is refused with "bad value" and changes nothing.
+two limits. The window must be 1 to 32,768 ticks, which rules out a mantissa of
+0 and keeps the phase within 15 bits. The limit must be at most 1,032,192
+bytes (``2^20 - 2^14``). A request is admitted only below the limit and adds at
+most 16,383 bytes, so the current count stays at most 1,048,574 and always fits
+the 20-bit previous field after a roll. The write port checks these limits,
+and the ring access refuses a write outside them with "bad value".
 
 Register ring
 -------------
 
-The ring node (``mtr_ring_node``) sits at the south edge on ``ring_clk``. It
-passes one flit per ring cycle through one register, takes the requests that
-are addressed to it, answers in place when it cannot take one, and puts its
-response into the next empty slot. The handling of each kind of flit is given
-in *Hemipode-MTR interface*, section Register ring.
+The ring node (``mtr_ring_node``) runs on ``ring_clk``. It passes one flit per
+ring cycle through one register, takes the requests that are addressed to it,
+answers in place when it cannot take one, and puts its response into the next
+empty slot. The handling of each kind of flit is given in *Hemipode-MTR
+interface*, section Register ring.
 
-An access that the node takes crosses to ``mtr_ring_access`` in the spine by a
-four-phase handshake. The ring side holds the flit in a register and raises a
-request level. The core side samples it through two flops, does the access and
-answers with an acknowledge level, holding the response until the request
-falls. A meter access goes to its bank over ``ring_request`` and waits for
-``ring_done``. A profile access raises ``hold`` at all banks and waits until
-each reports ``idle``. An access therefore always falls between two groups of
-the meter or profile that it touches.
+The node takes a request only when it is idle and the core is ready. Its
+core-ready level is ``core_running`` from the timebase, brought over by a
+two-flop synchronizer, gated by the ring-domain copy of the core reset, which
+asserts at once. ``core_running`` rises together with ``reqP_ready`` after the
+clear, so the node can answer "core in reset" for up to three ring cycles
+after ``reqP_ready`` rises.
+
+A taken access crosses to ``mtr_ring_access`` by a four-phase handshake:
+
+1. The node holds the flit in its access registers and raises the request
+   level. If the acknowledge of the previous access is still high, it waits
+   for it to fall first.
+2. The core side sees the level through two flops, copies the flit, performs
+   the access and raises the acknowledge level with the status and data held
+   beside it.
+3. The node sees the acknowledge through two flops, sends the response in the
+   next empty slot and drops the request level.
+4. The core side sees the request fall and drops the acknowledge.
+
+Profile reads are answered at once. A profile write is first checked, and a
+bad one is answered with "bad value". A good one stops request intake
+(``reqP_ready`` falls) and waits until the beat buffer and every bank queue
+are empty. It then raises ``hold`` and, one cycle later, waits until every
+bank reports ``idle``. Last, it writes the profile and answers with the tick
+from which the new window phase counts, which is the next tick when the
+write falls in the cycle in which the tick advances. ``hold`` stops only the
+refresh, since nothing else can start while intake is stopped and the queues
+are empty. ``idle`` covers the bank's queue, its pipe and its history.
+
+A meter access raises ``ring_request`` at its bank, which then starts no group
+or refresh. The bank waits until its pipe and history are empty, at most 10
+cycles after the last group started, reads or writes the word in one cycle,
+and reports ``ring_done`` in the next. The dispatch and the other banks go on,
+and the queue of the held bank fills and back-pressures in the usual way. The
+bank is stopped for at most 12 cycles, and the access falls between two of its
+groups.
+
+The resets act on the handshake as follows:
+
+* A core reset while the node waits ends the access at once with status "core
+  in reset" and data 0. The node remembers this until the response has left.
+* After a core reset the core side answers a request level that is still high
+  with "core in reset" and performs nothing, until it has seen the level low.
+* A ring reset masks the request level on the core side at once, through its
+  asynchronous copy in the core domain. If the core side is performing
+  an access at that time, it finishes the access but never acknowledges it,
+  so a request that the ring raises after its reset is always answered with its
+  own result.
 
 Clocks, resets and crossings
 ----------------------------
@@ -370,52 +440,104 @@ through one of the crossings below.
    * - Signal
      - Direction
      - Crossing
-   * - Ring request level
+   * - Request level
      - ring to core
      - ``mtr_sync``, two flops
    * - Acknowledge level
      - core to ring
      - ``mtr_sync``, two flops
+   * - Core-ready level (``core_running``)
+     - core to ring
+     - ``mtr_sync``, two flops
    * - Request flit
      - ring to core
-     - Held in the ring register while the request level is high, read
-       only after the synchronized level
-   * - Response flit
+     - Held from the edge that raises the request level until the
+       acknowledge returns, read after the synchronized level
+   * - Status and read data
      - core to ring
-     - Held in the core register while the acknowledge level is high, read
-       only after the synchronized level
+     - Held from the edge that raises the acknowledge until the request
+       falls, read after the synchronized level
    * - ``rst_n``, ``ring_rst_n``
      - into both domains
      - ``mtr_reset_sync`` in each domain
 
 Each reset acts on one domain and can be asserted alone. It is synchronized
 into that domain and into the other one. The synchronized copies assert
-asynchronously and release after two clean edges of the receiving clock. They
-take priority over the handshake levels, so even a short reset pulse is seen
-on both sides. A side whose partner is in reset completes the access with the
-status "core in reset", which is also the reset value of the response
-status. A side that leaves reset while the request level
-is still high answers it with that status instead of performing it.
+asynchronously and release after two clean edges of the receiving clock. The
+ring reset's copy in the core domain takes priority over the request level, and
+the core reset's copy in the ring domain ends a waiting access, so even a short
+reset pulse is seen on both sides.
 
 All other registers use a synchronous reset from the synchronized copy,
 because the ASAP7 scan flops have no asynchronous reset. The outputs behind a
 port are also forced by the asynchronous copy, so that no port accepts or
 presents a transfer while its logic is in reset. The core copy drives
-``reqP_ready``, ``rspP_valid`` and the header valid stages low, and the ring
-copy stops the node and drives ``ring_out_valid`` low. These paths are not
-single-cycle paths, and the constraints give them a written exception. After
-a core reset each bank clears its 128 words, which takes 128 cycles, and the
-core is ready when the reset is released and all banks have finished. Until
-then ``reqP_ready`` stays low, the ring side answers "core in reset", and the
-timebase and refresh are held.
+``reqP_ready``, ``rspP_valid`` and ``hdr_out_valid`` low, and the ring copy
+drives ``ring_out_valid`` low. After a core reset each bank clears its 128
+words, one per cycle. The core is running once the reset is released and all
+banks have finished. Until then ``reqP_ready`` stays low, the node answers
+"core in reset", and the tick and refresh are held.
+
+Each bank's pipe registers, from B1 to the history, run on the bank's gated
+clock. The SRAM, the queue, the clear and the refresh registers run on the free
+clock.
+
+Timing exceptions
+-----------------
+
+The functional constraints hold ``scan_en`` at 0. The exceptions below are all
+that they contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Paths
+     - Exception
+     - Reason
+   * - From ``rst_n``
+     - Maximum delay 1,111 ps, no hold check
+     - The pin sets the synchronizers at once, and their outputs force the
+       port valids and ready low in the same cycle. The set arcs are timed,
+       bounded by one core period. The release is resynchronized, so hold
+       does not apply.
+   * - From ``ring_rst_n``
+     - Maximum delay 5,000 ps, no hold check
+     - The same for ``ring_out_valid``, bounded by one ring period
+   * - Ring-side access registers to ``clk``
+     - Maximum delay 1,111 ps, no hold check
+     - The request level is synchronized and the flit is held from the same
+       ring edge until the acknowledge returns. One core period lets the flit
+       settle before the synchronized level reads it.
+   * - Core-side acknowledge, ``core_running``, status and read data to
+       ``ring_clk``
+     - Maximum delay 1,111 ps, no hold check
+     - The same, in the other direction
+   * - ``clk`` to the scan inputs of the ring-node flops
+     - Maximum delay 5,000 ps, no hold check
+     - The path from the lockup latch into the ring segment carries nothing
+       with ``scan_en`` low and is bounded as a crossing. Shift mode times it.
+   * - ``ring_clk`` to ``scan_out``
+     - False path
+     - The chain that ends on a ring flop carries nothing in functional use.
+       Shift mode times it.
+   * - SRAM cell arcs
+     - Derate 0.90 early, 1.10 late
+     - The SRAM has only a typical model, so it gets twice the derate of the
+       cells.
+
+The scan ports get a fifth of the period (222 ps) in functional mode, so that
+no endpoint is left unconstrained once the chains are stitched. The shift
+constraints run both clocks at 100 MHz in phase, give every port 2.0 ns, and
+bound the reset pins by one shift period.
 
 Bank ports
 ----------
 
-``mtr_bank`` has two parameters, ``BANK`` (0 to 7, the value of
-``index[2:0]`` that it holds) and ``QUEUE_DEPTH`` (2 to 6, planned 4). A group
-holds the word address, and by port the request valid bit, length and reorder
-tag, plus bit 0 of the accepting tick (88 bits).
+``mtr_bank`` has two parameters, ``BANK`` (0 to 7, the value of ``index[2:0]``
+that it holds) and ``QUEUE_DEPTH`` (2 to 6, set to 2 in ``mtr``). A group holds
+the word address, and by port the request valid bit, length and reorder tag,
+plus bit 0 of the accepting tick (88 bits).
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +582,7 @@ tag, plus bit 0 of the accepting tick (88 bits).
    * - ``sweep_allowed``
      - in
      - 1
-     - Refresh may run
+     - Low in the last two cycles of a tick, when no refresh may start
    * - ``core_running``
      - in
      - 1
@@ -476,7 +598,7 @@ tag, plus bit 0 of the accepting tick (88 bits).
    * - ``profile``
      - in
      - 25
-     - That profile, looked up combinationally in the spine
+     - That profile, looked up combinationally
    * - ``window_clock``
      - in
      - 38
@@ -485,15 +607,15 @@ tag, plus bit 0 of the accepting tick (88 bits).
    * - ``hold``
      - in
      - 1
-     - Start no new group (profile access)
+     - Start no refresh (profile write)
    * - ``idle``
      - out
      - 1
-     - Nothing in flight and the history empty
+     - Queue, pipe and history empty
    * - ``ring_request``
      - in
      - 1
-     - Ring access to a meter word of this bank
+     - Ring access to a meter word of this bank. Stops group starts.
    * - ``ring_write``
      - in
      - 1
@@ -530,95 +652,118 @@ tag, plus bit 0 of the accepting tick (88 bits).
 Floorplan
 ---------
 
-The outline is a rectangle 1.2 high to 1 wide. It is fixed at RTL freeze
-from the area of the netlist with its flops mapped to scan flops, the SRAMs
-included, so that placement starts at 52% utilization. The regions are sized
-from the area of their units, halos included, and the outline must hold their
-sum. The estimate below gives about 132 um wide and 158 um high.
+The outline is a rectangle 1.2 high to 1 wide. The floorplan script sums the
+netlist's cell area with every flop counted as its scan flop, adds the SRAMs,
+and divides by 0.52. It solves for a die of 1.2 to 1 with a core margin of
+1.08 um and rounds the core to whole sites (0.054 um) and rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 22 24 54
 
    * - Region
-     - Size (estimate)
+     - Size in the first placement
      - Contents
    * - West column
-     - 4 um, full height
-     - Header stage 1, one bit per row in pin order
+     - 4.00 um (74 sites), full height
+     - Header stage 1, fenced, one flop per row
    * - East column
-     - 4 um, full height
-     - Header stage 2, one bit per row in pin order
+     - 4.00 um, full height
+     - Header stage 2, fenced, one flop per row
    * - North strip
-     - 10 um high
-     - Request registers, beat buffer, reorder buffers and response
-       registers, under their pins
+     - 9.99 um (37 rows)
+     - Planned for the port registers, beat buffer and reorder buffers,
+       under their pins. Not fenced.
    * - North bank row
-     - 59 um high
-     - Four bank tiles of about 29 x 59 um
+     - 78.98 um
+     - Tiles of 36.45 um for banks 0 to 3, with their SRAMs fixed
    * - Spine
-     - 17 um high
-     - Dispatch, profiles and window clocks, timebase, core side of the ring
+     - 17.01 um (63 rows)
+     - Between the SRAM bands of the two rows, planned for dispatch,
+       profiles, timebase and ring access. Not fenced.
    * - South bank row
-     - 59 um high
-     - Four bank tiles
-   * - South edge
-     - rest of the height
-     - Ring node, reset synchronizers, scan ports
+     - 78.98 um, down to the core edge
+     - Tiles for banks 4 to 7, with their SRAMs fixed
 
-The header columns are fenced so that their flops stay there, and the wires
-from stage 1 to stage 2 cross the block on M6. In each bank row the SRAMs stand
-back to back in pairs, the west one in R0 and the east one in MY, so that the
-pins of each SRAM (all on its west edge, on M4) face the logic of its bank. The
-SRAM band lies against the spine. The crossbar's wires run north and south on
-M5 and M7 between the pairs and cross the header bus, which keeps to M6.
+The header columns are exclusive regions. Each header flop is fixed in the row
+of its pin, two sites in from the core edge, and a cell that drives only its
+input is fenced with it.
+
+The SRAMs stand back to back in pairs, banks 0 and 1, 2 and 3, 4 and 5, and 6
+and 7. The west SRAM of a pair is in R0 and the east one in MY, so that the
+pins of each SRAM (all on its west edge, on M4) face the logic of its own
+tile. Each pair is centred on the boundary between its two tiles. The north
+SRAMs sit just above the spine and the south ones just below it, on a 2.16 um
+step in y that keeps the pins of mirrored copies on the M4 tracks. A keep-out
+of 2.16 um around every SRAM has no rows. Between the two pairs of each
+bank row a soft blockage 2.16 um wide keeps a channel free of cells for the
+crossbar's north-south wires. It is soft because tap cells of the rows below it
+are fixed inside it, and a hard one fails the legality check.
+
+Only the header flops and the SRAMs have fixed places. The other units are
+placed freely, drawn by their pins and by the SRAMs. A trial that fenced the
+profiles, dispatch, timebase and ring access into the spine was rejected,
+because the profiles alone did not fit and the trial route overflowed (run
+record *First placement*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 63 25
+   :widths: 12 52 12 24
 
    * - Edge
      - Pins
      - Count
+     - Layer, arrangement
    * - West
      - ``hdr_in_valid``, ``hdr_in_data``
      - 513
+     - M4, one per row, centred
    * - East
      - ``hdr_out_valid``, ``hdr_out_data``
      - 513
+     - M4, in the rows of the west pins
    * - North
      - ``reqP_*`` and ``rspP_*`` for the four ports
      - 152
+     - M5, port ``P`` over tile ``P``
    * - South
      - ``ring_in_*``, ``ring_out_*``, ``scan_*``, ``clk``, ``rst_n``,
        ``ring_clk``, ``ring_rst_n``
      - 209
+     - M5, evenly spread, each scan pair at the foot of its chain's stripe
 
-Signals use M1 to M7, and the router starts at M2. M8 and M9 carry only
-power.
+Signals route on M2 to M7, and clocks on M4 to M7. M8 and M9 carry only power.
 
 Power grid
 ----------
 
-The standard cells get their supply from rails on M1 and M2. Straps on M5,
-M6 and M7 tie the rails to a mesh on M8 and M9, and the M9 straps are the
-block's supply pins (``VDD`` and ``VSS``). The SRAMs have their supply on M4
-rails across their full width, which the M5 straps over them pick up. The
-static drop must stay within 2% of the supply on each rail, counting 1.8 mW
-for each SRAM.
+The standard cells get their supply from rails on M1 and M2. Straps on M5 and
+M6 (5.4 um pitch) and M7 (10.8 um pitch) tie the rails to a mesh of M8 and M9
+straps, 1.6 um wide on a 21.6 um pitch, and the M9 straps are the block's
+supply pins (``VDD`` and ``VSS``). The SRAMs have their supply on M4 bars,
+which connect to the M5 straps over them. The static drop must stay within 2%
+of the supply on each rail, counting 1.8 mW for each SRAM.
 
 Scan and clock gating
 ---------------------
 
-The scan flops form sixteen chains whose lengths are within 10% of each
-other. They are stitched by location after the first global placement and
-shifted at 100 MHz with ``scan_en`` high. The flops of the ring domain form
-one segment at the end of a chain, behind a lockup latch, so that the skew
+Every flop except the synchronizers is swapped for its scan flop once the
+floorplan is made. The scan flops are ``SDFHx1`` to ``SDFHx4``, which have only
+a ``QN`` output, so each link of a chain inverts the data. The chains are
+stitched by location after global placement. The core flops are cut into
+sixteen stripes from west to east, and each chain runs up the west half of its
+stripe and down the east half. The ring-domain flops form one segment at the
+end of the chain whose scan output is nearest to them, behind a ``DLLx1``
+lockup latch on the clock of the last core flop before it, so that the skew
 between the two clock trees cannot cause a hold race in shift. Synchronizer
-flops are not on any chain.
+flops are not on any chain. ``scan_en`` reaches the flops through a buffer tree
+of its own, with at most 40 flops per leaf buffer.
+
+The first placement gave 16 chains of 1,149 to 1,150 flops, with a ring
+segment of 165 flops (run record *First placement*).
 
 Each bank pipe has one clock gate. Its enable covers queued groups, groups in
-flight, a non-empty result history, refresh and ring work, and also the clear
+flight, a non-empty history, a due refresh and ring work, and also the clear
 and the synchronized reset, because after a reset nothing else is pending and
 the clear writes would not be clocked. Its test enable is ``scan_en``.
 
@@ -629,28 +774,21 @@ You close timing first with SLVT, LVT and RVT cells all available. Recovery
 then swaps cells with slack to a higher Vt on the routed database, until SLVT
 is at most 35% and RVT at least 30% of the cells. The update loop keeps its
 SLVT cells. Setup and hold must stay met at SS and FF, and the header bus must
-still take two cycles. The cell count and the TT leakage by Vt before and
-after recovery go into the README.
+still take two cycles. Recovery has not been run yet.
 
 Sizes and margins
 -----------------
-
-All figures in this section are estimates. They set the outline and the
-budgets before the first run, and the README's table holds what the runs
-measure.
 
 Cycle budget
 ~~~~~~~~~~~~
 
 The period is 1,111 ps and the setup uncertainty is 33 ps, which leaves
-1,078 ps. The 5% OCV is taken as a derate of 1.05 on the late path and 0.95 on
-the early path, and the common part of the clock tree is credited back. An RVT
-scan flop at SS has a clock-to-output delay of about 95 ps and a setup time of
-about 35 ps at light load. A register-to-register path in RVT therefore has
-about ``(1078 - 35) / 1.05 - 95``, or 900 ps, of logic and wire. With SLVT
-flops (about 60 ps and 20 ps) the figure is about 950 ps. The SRAM's model
-gives 218 ps from clock to read data and 50 ps setup at every corner. It is a
-typical model only, so all margins at the SRAM are estimates.
+1,078 ps. The 5% OCV is a derate of 1.05 on late paths and 0.95 on early ones.
+The plan estimated an RVT scan flop at SS at about 95 ps from clock to output
+and about 35 ps setup, which leaves about ``(1078 - 35) / 1.05 - 95``, or
+900 ps, of logic and wire between registers. The SRAM's model gives 218 ps from
+clock to read data and 50 ps setup at every corner, derated by 1.10 to 240 ps.
+It is a typical model only, so all margins at the SRAM are estimates.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -670,11 +808,11 @@ inside, before OCV, is the period less the outside share and the uncertainty.
    * - Requests in
      - 500 ps
      - 578 ps
-     - Pin to request register in the north strip
+     - Pin to port register
    * - ``reqP_ready``, responses out
      - 500 ps
      - 578 ps
-     - Register in the north strip to pin
+     - Register to pin
    * - Header in, header out
      - 610 ps
      - 468 ps
@@ -682,20 +820,22 @@ inside, before OCV, is the period less the outside share and the uncertainty.
    * - Ring in, ring out
      - 2.0 ns
      - 2.85 ns
-     - Pin to ring register at the south edge, of a 5.0 ns period
+     - Pin to ring register, of a 5.0 ns period
 
 The header budget is the tightest, which is why both stages stand in columns
-against their pins. The wire from stage 1 to stage 2 crosses the full
-width and has the whole cycle.
+against their pins. The wire from stage 1 to stage 2 crosses the full width
+and has the whole cycle.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
+
+The plan sized the outline from its own estimate:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Item
+   * - Item (plan's estimate)
      - Basis
      - Area (um2)
    * - About 16,600 scan flops
@@ -714,63 +854,124 @@ Area and outline
      -
      - 20,800
 
-For a height of 1.2 times the width, the width is the square root of
-20,800 / 1.2, about 132 um, and the height about 158 um. Mapping the flops to
-scan flops costs about 1,200 um2 (0.073 um2 more per flop), so an outline taken
-from the netlist before scan would start near 59%.
+That gave about 132 x 158 um, with tiles of about 29 x 59 um. The built
+design is larger, and the outline follows its netlist:
 
-Across the width, two header columns of 4 um and four tiles of 29 um take
-124 um and leave 8 um for the core margin and halos. Down the height, the north
-strip (10 um), two bank rows (59 um each) and the spine (17 um) take 145 um
-and leave 13 um for the south edge and the margin. A header column needs one
-row of 0.27 um per bit, or 138.5 um for 513 bits, which fits the height. A
-bank tile of about 1,710 um2 holds its SRAM (281 um2) and the bank's 4,800
-cells.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Plan's estimate
+     - Built
+     - Run record
+   * - Cells after synthesis
+     - 50,000
+     - 75,744
+     - *First synthesis and the queue depth*
+   * - Flops
+     - 16,600
+     - 18,402
+     - *First synthesis and the queue depth*
+   * - Area with scan flops and SRAMs (um2)
+     - 10,820
+     - 14,792
+     - *First synthesis and the queue depth*
+   * - Core (um)
+     - 132 x 158
+     - 153.792 x 184.950
+     - *First placement*
+   * - Die (um)
+     -
+     - 155.952 x 187.110
+     - *First placement*
+   * - Utilization at the floorplan
+     - 52%
+     - 52.00%
+     - *First placement*
+   * - Placed standard cells
+     - 57,000
+     - 80,956
+     - *First placement*
+
+Across the width, the two header columns take 8.0 um and leave four tiles of
+36.45 um. Down the height, the north strip (9.99 um) and the spine (17.01 um)
+leave two bank rows of 78.98 um. A header column needs one row of 0.27 um per
+bit, or 138.5 um for 513 bits, which fits the 184.95 um core.
 
 Queue depth and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue depth is planned at 4. After the first synthesis it is set within 2
-to 6 to bring the placed cell count nearest 50,000. One step of depth adds one
-88-bit group slot to each of the eight banks, which is 704 flops or about 260
-um2 of scan flops, plus the write selection. The throughput bar follows the
-depth, at 3.8 updates per cycle for depths 3 to 6 and 3.5 for depth 2. A
-queueing estimate with in-order beats, partial dispatch and same-cycle credit
-return gives about 3.98 updates per cycle at depth 4 and 3.54 at depth 2 on
-uniform random indexes. Without the same-cycle credit return depth 2 falls to
-about 2.8.
+The queue depth was planned at 4 and was to be set within 2 to 6 after the
+first synthesis to bring the count nearest the planned size. No depth reaches
+50,000 cells, and depth 2 comes nearest. A queueing estimate with in-order
+beats, partial dispatch and same-cycle credit return gives about 3.98 updates
+per cycle at depth 4 and 3.54 at depth 2 on uniform random indexes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - Depth
+     - Cells (synthesis)
+     - Workload figure (updates per 1,000 cycles)
+     - Bar
+   * - 2
+     - 75,744
+     - 3,537
+     - 3,500
+   * - 4
+     - 84,873
+     - 3,982
+     - 3,800
+
+These are the figures of the run record *First synthesis and the queue
+depth*. Depth 2 clears its bar by 1%. The sign-off limit of 3,800 was set for
+depth 4, so its check fails at depth 2, as that record notes.
 
 Time to B2
 ~~~~~~~~~~
 
 The tick bit is exact only if each group reaches B2 within 64 cycles of its
-acceptance. The worst case at depth 6 adds up as follows.
+acceptance, because a group accepted in the last cycle of a tick must be in B2
+before the tick after next begins. The worst case at depth 2 adds up as
+follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 80 20
 
    * - Cause
-     - Cycles (estimate)
-   * - Dispatch (D1)
-     - 1
-   * - Groups that start ahead of it in the same bank: six queued, one in
-       B0, up to four of the beat ahead and three earlier groups of the same
-       beat
-     - 14
-   * - Same-meter bubbles among them, at most one per beat
-     - 9
-   * - Refresh groups, one per tick over at most two ticks, each with a
-       bubble
+     - Cycles
+   * - Acceptance to B2 without contention (D1, B0, B1, B2)
      - 4
-   * - Ring accesses, at most two (one four-phase handshake takes about 50
-       cycles), each holding the bank for about 14 cycles until it is idle
-       and the write is done
-     - 28
-   * - B0 to B2
-     - 2
+   * - The beat ahead, of which there is at most one. Its slowest bank holds
+       two queued groups and up to four of that beat, and starts four groups
+       before the last of them has a slot.
+     - 4
+   * - The group's own bank. Two queued groups and up to three earlier groups
+       of its own beat start first.
+     - 5
+   * - Same-meter bubbles, at most one before each of these nine starts and
+       before its own
+     - 10
+   * - Refresh, at most two per bank in the interval (one due from the tick
+       before and one from the tick inside it) in the slowest bank of the beat
+       ahead and in the group's own bank, each with a bubble
+     - 8
+   * - Ring meter accesses. Each stops a bank for at most 12 cycles. A new
+       access reaches a bank at least 22 cycles after the previous one ended,
+       because the acknowledge must rise and fall across the ring clock (two
+       ring cycles each way) and the request must fall and rise across the
+       core clock (two core cycles each way). So at most 24 of any 64 cycles
+       are lost.
+     - 24
    * - Total
-     - 58
+     - 55
+
+A profile write does not add to this, because it waits until every accepted
+group has left the pipe. The bound holds with 9 cycles to spare, and the same
+bound keeps the stamp gap that L1 sees within two ticks.
 
 IR drop
 ~~~~~~~
@@ -779,7 +980,8 @@ The drop is checked at the typical corner, where 2% of the 0.7 V supply is
 14 mV on each rail. An SRAM at 1.8 mW draws about 2.6 mA, and the eight draw
 about 21 mA. Every M9 strap is a supply pin, so current enters over the whole
 block and most of the drop lies in the via stacks and the lower straps. The
-path from the M9 pins to one SRAM's M4 rails must stay well under 5.4 ohm
+path from the M9 pins to one SRAM's M4 bars must stay well under 5.4 ohm
 (14 mV at 2.6 mA), because the logic around the SRAM shares the same straps.
 The power of the logic depends on the workload's activity and comes from the
-sustained run.
+sustained run. These are the plan's estimates, and the drop has not been
+analysed yet.

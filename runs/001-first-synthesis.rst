@@ -53,8 +53,11 @@ Choice of depth
 ---------------
 
 The rule is to set the depth within 2 to 6 so that the count comes nearest the
-planned size. Each step of depth costs about 3,600 cells, so no depth reaches
-50,000 and depth 2 comes nearest.
+planned size. At equal (medium) effort, depth 2 gave 77,950 cells and depth 6
+gave 92,133, about 3,500 cells for each step of depth, so no depth reaches
+50,000 and depth 2 comes nearest. At depth 2 the project's synthesis (high
+effort) gives 75,744 cells and 18,402 flops, 14,792 um2 with scan flops and the
+eight SRAMs.
 
 .. list-table:: Depth against size and throughput
    :header-rows: 1

@@ -28,7 +28,7 @@ column.
      - -
      - -
      - 14,521
-     - :doc:`001-first-synthesis`
+     - `First synthesis and the queue depth <001-first-synthesis.rst>`__
    * - Synthesis, depth 2
      - ``0997f2f``
      - synthesis
@@ -38,7 +38,7 @@ column.
      - -
      - -
      - 13,403
-     - :doc:`001-first-synthesis`
+     - `First synthesis and the queue depth <001-first-synthesis.rst>`__
    * - Placement, depth 2, scan paths timed across clocks
      - before ``ce83256``
      - global placement
@@ -48,7 +48,7 @@ column.
      - -
      - -
      - 15,294
-     - :doc:`002-first-placement`
+     - `First placement <002-first-placement.rst>`__
    * - Placement, depth 2
      - ``0997f2f``
      - global placement
@@ -58,7 +58,7 @@ column.
      - -
      - -
      - 15,294
-     - :doc:`002-first-placement`
+     - `First placement <002-first-placement.rst>`__
    * - Placement, update loop with the forward choice in B3 (rejected)
      - uncommitted, on ``0997f2f``
      - global placement
@@ -68,4 +68,4 @@ column.
      - -
      - -
      - 15,345 (81,942 cells in synthesis)
-     - :doc:`003-loop-restructure`
+     - `Update loop with the forward choice in B3 <003-loop-restructure.rst>`__
