@@ -25,6 +25,7 @@ module mtr_tb;
   typedef struct {
     bit [4:0] seq;
     bit conform;
+    bit free;
     longint accept_edge;
     int index;
   } expected_t;
@@ -142,6 +143,7 @@ module mtr_tb;
   real period_ns;
   bit bench_done;
   bit clk_started;
+  realtime last_clk_rise;
   bit ring_started;
   event cycle_done;
   event ring_event;
@@ -167,6 +169,8 @@ module mtr_tb;
   longint ready_falls;
   bit ready_last;
   longint first_beat_edge;
+  int free_meter;
+  bit free_seen [$];
 
   int traffic_mode;
   int traffic_load;
@@ -357,11 +361,22 @@ module mtr_tb;
   endfunction
 
   // Core side, once per cycle at the falling edge
-  always @(posedge clk)
+  always @(posedge clk) begin
     clk_started = 1'b1;
+    last_clk_rise = $realtime;
+  end
 
   always @(negedge clk)
     core_cycle();
+
+  // Time from a moment to the next rising edge of clk
+  function automatic realtime core_rise_after(realtime moment);
+    realtime rise;
+    rise = last_clk_rise;
+    while (rise <= moment)
+      rise += period_ns;
+    return rise - moment;
+  endfunction
 
   task automatic core_cycle();
     bit ready;
@@ -475,6 +490,7 @@ module mtr_tb;
         entry.index = offer.index[p];
         entry.accept_edge = core_edge;
         entry.conform = model.apply(offer.index[p], offer.length[p], core_edge);
+        entry.free = offer.index[p] == free_meter;
         if (verbose)
           $display("accept edge %0d tick %0d port %0d meter %0d length %0d conform %0d word %h", core_edge,
                    current_tick(), p, entry.index, offer.length[p], entry.conform, model.word[entry.index]);
@@ -499,6 +515,13 @@ module mtr_tb;
         if (expected[p].size() == 0)
           fail($sformatf("port %0d: response with seq %0d but no request outstanding, edge %0d", p, rsp_seq[p], core_edge));
         entry = expected[p].pop_front();
+        if (entry.free) begin
+          // Order against a ring write is free here, so only keep the bit
+          if (rsp_conform[p] !== 1'b0 && rsp_conform[p] !== 1'b1)
+            fail($sformatf("port %0d: rspP_conform unknown", p));
+          free_seen.push_back(rsp_conform[p]);
+          entry.conform = rsp_conform[p];
+        end
         if (rsp_seq[p] !== entry.seq || rsp_conform[p] !== entry.conform)
           fail($sformatf("port %0d: meter %0d accepted at edge %0d (tick %0d): expected seq %0d conform %0d, seen seq %0d conform %b",
                          p, entry.index, entry.accept_edge, entry.accept_edge / TICK_CYCLES, entry.seq, entry.conform,
@@ -625,13 +648,22 @@ module mtr_tb;
     return VIEW_UP;
   endfunction
 
-  // Ring side
+  // Ring side. A ring reset pulse between two edges counts as if it covered the first edge after it,
+  // because the synchronizer asserts asynchronously.
+  bit ring_reset_pulse;
+
+  always @(negedge ring_rst_n)
+    ring_reset_pulse = 1'b1;
+
   always @(posedge ring_clk) begin
     ring_started = 1'b1;
     if (ring_rst_n !== 1'b1)
       ring_release_edges = 0;
+    else if (ring_reset_pulse)
+      ring_release_edges = 1;
     else if (ring_release_edges < 1000)
       ring_release_edges++;
+    ring_reset_pulse = 1'b0;
     ring_edge_in_reset = ring_rst_n !== 1'b1 || ring_release_edges <= 2;
     ring_edge_view = core_view($realtime);
     ring_edges++;
@@ -799,7 +831,7 @@ module mtr_tb;
     if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
       fail("ring_out_valid unknown");
 
-    if (ring_rst_n !== 1'b1 || ring_edge_in_reset) begin
+    if (ring_rst_n !== 1'b1 || ring_edge_in_reset || ring_reset_pulse) begin
       // Nothing taken or passed in reset
       if (seen_valid)
         fail("ring_out_valid high while the ring side is in reset");
@@ -849,7 +881,7 @@ module mtr_tb;
   task automatic ring_drive_next();
     ring_item_t item;
     bit open;
-    open = ring_rst_n === 1'b1 && ring_release_edges >= 2;
+    open = ring_rst_n === 1'b1 && !ring_reset_pulse && ring_release_edges >= 2;
     item.valid = 1'b0;
     item.id = -1;
     item.flit = random_passing_flit();
@@ -879,6 +911,16 @@ module mtr_tb;
     item.flit.data = data;
     ring_tx.push_back(item);
     return item.id;
+  endfunction
+
+  // Leave one ring slot empty, so the node can insert a response there
+  function automatic void ring_gap();
+    ring_item_t item;
+    item.valid = 1'b0;
+    item.any_time = 1'b0;
+    item.id = -1;
+    item.flit = random_passing_flit();
+    ring_tx.push_back(item);
   endfunction
 
   task automatic ring_wait(int id, output ring_result_t result);
@@ -949,6 +991,21 @@ module mtr_tb;
       @(cycle_done);
     set_meter(index, value);
     meter_blocked[index] = 1'b0;
+  endtask
+
+  // Read a word that no request touches and check that the refresh reached it lately
+  task automatic check_refreshed(int index);
+    ring_result_t result;
+    int profile_number;
+    bit [15:0] behind;
+    ring_do(KIND_READ, 1'b1, index, '0, result);
+    profile_number = result.data[63:60];
+    if (model.window_mode(profile_number))
+      behind = model.window_number[profile_number] - result.data[39:24];
+    else
+      behind = model.tick[15:0] - result.data[39:24];
+    if (behind > 130)
+      fail($sformatf("meter %0d not refreshed for %0d ticks or windows: %h", index, behind, result.data));
   endtask
 
   // Waiting
@@ -1040,6 +1097,15 @@ module mtr_tb;
   function automatic bit [24:0] window(int limit_mantissa, int limit_exponent, int window_mantissa,
                                        int window_exponent);
     return mtr_model::make_profile(1'b1, limit_mantissa, limit_exponent, window_mantissa, window_exponent);
+  endfunction
+
+  // Window profile of a number of ticks, with the limit rounded down to the encoding
+  function automatic bit [24:0] window_near(int limit, int ticks);
+    int exponent;
+    exponent = 0;
+    while ((limit >> exponent) > 255)
+      exponent++;
+    return window(limit >> exponent, exponent, ticks, 0);
   endfunction
 
   // A fresh word for a meter of a profile, stamped at the present
@@ -1191,6 +1257,8 @@ module mtr_tb;
     int target;
     int other;
     int window_banks [5] = '{1, 2, 3, 4, 7};
+    int ticks;
+    int index;
 
     phase("profiles: token buckets and windows of 1, 2, 3, 5, 8 and 24 ticks");
     set_profile(1, token(100, 0, 192, 4));
@@ -1256,6 +1324,37 @@ module mtr_tb;
     phase("read back the hot meters");
     for (int b = 0; b < 8; b++)
       read_meter(hot[b]);
+
+    // Each profile gets a window of 2 to 7 ticks in at least two of the first three rounds. A random
+    // ring delay before each write varies the cycle in which the write lands.
+    for (int round = 0; round < 4; round++) begin
+      if (round < 3)
+        phase($sformatf("every profile a window of 1 to 8 ticks (arrangement %0d), limits that the eighths decide", round));
+      else
+        phase("every profile a window of 9 to 39 ticks, limits that the eighths decide");
+      drain();
+      for (int p = 0; p < PROFILES; p++) begin
+        ticks = round < 3 ? 1 + (p + 3 * round) % 8 : 9 + 2 * p;
+        repeat ($urandom_range(3)) @(posedge ring_clk);
+        set_profile(p, window_near(400 * ticks, ticks));
+      end
+      hot_list.delete();
+      for (int p = 0; p < PROFILES; p++) begin
+        for (int j = 0; j < 2; j++) begin
+          index = p % 8 + 8 * (40 + p / 8 + 16 * j);
+          set_meter(index, fresh_word(p, 0, 0));
+          hot_list.push_back(index);
+        end
+      end
+      hot_share = 100;
+      traffic_load = 12;
+      length_mode = LENGTH_SMALL;
+      traffic_mode = TRAFFIC_HOT;
+      wait_cycles((round < 3 ? 40 : 80) * TICK_CYCLES);
+    end
+    drain();
+    for (int p = 0; p < PROFILES; p++)
+      read_profile(p);
   endtask
 
   task automatic test_refresh();
@@ -1267,11 +1366,44 @@ module mtr_tb;
     int test_meter;
     int distances [6] = '{1, 200, 32590, 32770, 40000, 65535};
     int window_distances [5] = '{0, 1, 2, 100, 30000};
+    int roll [PROFILES];
+    int lowest;
     bit [63:0] value;
     beat_t beat;
     ring_result_t result;
 
+    phase("every profile a window of one tick, two requests per meter in every window, until every window number passes 256");
+    for (int p = 0; p < PROFILES; p++)
+      set_profile(p, window(125, 3, 1, 0));
+    for (int p = 0; p < PROFILES; p++) begin
+      roll[p] = p + 8 * (5 * p + 1);
+      set_meter(roll[p], fresh_word(p, 0, 0));
+    end
+    length_mode = LENGTH_SMALL;
+    hdr_rate = 10;
+    do begin
+      wait_tick_position(8);
+      for (int k = 0; k < PROFILES / 2; k++) begin
+        beat = empty_beat();
+        for (int q = 0; q < 4; q++)
+          beat_add(beat, q, roll[2 * k + q / 2], 600 + $urandom_range(200));
+        script.push_back(beat);
+      end
+      lowest = 65535;
+      for (int p = 0; p < PROFILES; p++)
+        if (model.window_number[p] < lowest)
+          lowest = model.window_number[p];
+    end while (lowest < 258);
+    drain();
+
+    phase("words that no request touched were refreshed within the last 130 ticks");
+    for (int b = 0; b < 8; b++)
+      check_refreshed(1016 + b);
+    for (int p = 0; p < PROFILES; p++)
+      read_meter(roll[p]);
+
     phase("profiles and 32 hot meters, four per bank, 32 addresses apart");
+    set_profile(0, token(0, 0, 0, 0));
     set_profile(1, token(40, 0, 250, 3));
     set_profile(2, window(188, 4, 4, 0));
     set_profile(3, token(0, 0, 250, 4));
@@ -1374,6 +1506,8 @@ module mtr_tb;
     int id_second;
     ring_result_t result;
     int big_list [4] = '{16, 17, 255, 1023};
+    int ids [$];
+    int taken;
 
     phase("token-bucket extremes: rate and burst of 255 << 15");
     set_profile(1, token(255, 15, 255, 15));
@@ -1468,6 +1602,37 @@ module mtr_tb;
         fail("first hop-0 request not completed");
     end
     read_profile(2);
+
+    phase("every profile written with a value of its own and read back");
+    for (int p = 0; p < PROFILES; p++)
+      set_profile(p, token(3 + 16 * p, p, 250 - 9 * p, 15 - p));
+    for (int p = 0; p < PROFILES; p++)
+      read_profile(p);
+
+    phase("hop-0 requests in every other slot, so one is taken while the last acknowledge is still high");
+    ids.delete();
+    for (int i = 0; i < 96; i++) begin
+      case (i % 3)
+        0: ids.push_back(ring_send(KIND_READ, 6'd0, 1'b0, i % PROFILES, '0));
+        1: ids.push_back(ring_send(KIND_WRITE, 6'd0, 1'b1, 600 + i % 16,
+                                   mtr_model::make_word(i % PROFILES, i, int'(model.tick), 1000 * i)));
+        default: ids.push_back(ring_send(KIND_READ, 6'd0, 1'b1, 600 + (i + 7) % 16, '0));
+      endcase
+      ring_gap();
+    end
+    taken = 0;
+    foreach (ids[i]) begin
+      ring_wait(ids[i], result);
+      if (result.lost || (result.in_place && result.status != STATUS_BUSY))
+        fail($sformatf("back-to-back ring request %0d lost or answered with status %0d", i, result.status));
+      if (!result.in_place)
+        taken++;
+    end
+    $display("%0d of %0d back-to-back ring requests were performed", taken, ids.size());
+    if (taken < 8)
+      fail("too few back-to-back ring requests were performed");
+    for (int i = 0; i < 16; i++)
+      read_meter(600 + i);
 
     phase("flits for other nodes passed on, own responses wait for an empty slot");
     for (int hop = 0; hop < 64; hop++) begin
@@ -1591,6 +1756,10 @@ module mtr_tb;
   task automatic test_ring_reset();
     ring_result_t result;
     int id_read;
+    int id_write;
+    int runs;
+    int conforming;
+    beat_t beat;
     bit [63:0] marker;
 
     phase("traffic and ring before the ring reset");
@@ -1655,6 +1824,78 @@ module mtr_tb;
       read_profile(1);
       wait_cycles(200);
     end
+
+    phase("short ring resets near the acknowledge of a meter write, requests on that meter throughout");
+    ring_noise = 0;
+    set_profile(2, token(0, 0, 255, 8));
+    meter_blocked[45] = 1'b1;
+    for (int trial = 0; trial < 10; trial++) begin
+      while (meter_busy(45))
+        @(cycle_done);
+      set_meter(45, mtr_model::make_word(2, 0, int'(model.tick), -5000));
+
+      // Queue requests that would conform four times after one write of 3000 tokens
+      free_meter = 45;
+      free_seen.delete();
+      for (int i = 0; i < 64; i++) begin
+        beat = empty_beat();
+        beat_add(beat, i % 4, 45, 1000);
+        script.push_back(beat);
+      end
+      id_write = ring_send(KIND_WRITE, 6'd0, 1'b1, 45, mtr_model::make_word(2, 0, int'(model.tick), 3000));
+      while (!ring_node_busy)
+        @(ring_event);
+
+      // Pulse across a ring edge and release it before the next clk edge. The core side then sees the
+      // reset end in the same cycle as the request fall, so it has no stale request to start again.
+      repeat (1 + trial) @(posedge ring_clk);
+      while (core_rise_after($realtime + RING_PERIOD_NS) < 0.25)
+        @(posedge ring_clk);
+      #(RING_PERIOD_NS - 1.0);
+      ring_rst_n = 1'b0;
+      #1.1;
+      ring_rst_n = 1'b1;
+      id_read = ring_send(KIND_READ, 6'd0, 1'b1, 43, '0);
+      ring_wait(id_write, result);
+      ring_wait(id_read, result);
+      if (result.lost || result.in_place || result.status != STATUS_OK)
+        fail("ring read right after a short ring reset was not performed");
+
+      // One write, wherever it fell, gives one run of at most four conforming requests
+      while (script.size() > 0 || meter_busy(45))
+        @(cycle_done);
+      runs = 0;
+      conforming = 0;
+      foreach (free_seen[i]) begin
+        if (free_seen[i] && (i == 0 || !free_seen[i - 1]))
+          runs++;
+        conforming += free_seen[i];
+      end
+      if (verbose)
+        $display("trial %0d: %0d conforming requests in %0d runs", trial, conforming, runs);
+      if (runs > 1 || conforming > 4)
+        fail($sformatf("meter write applied more than once around a short ring reset: %0d conforming requests in %0d runs",
+                       conforming, runs));
+      free_meter = -1;
+    end
+    set_meter(45, fresh_word(1, 0, 0));
+    meter_blocked[45] = 1'b0;
+
+    phase("short ring resets at 0.5 ns steps after the node took a profile read or a refused profile write");
+    for (int step = 0; step < 24; step++) begin
+      if (step % 2 == 0)
+        id_read = ring_send(KIND_READ, 6'd0, 1'b0, step % PROFILES, '0);
+      else
+        id_read = ring_send(KIND_WRITE, 6'd0, 1'b0, 5, {39'b0, window(1, 0, 0, 0)});
+      while (!ring_node_busy)
+        @(ring_event);
+      #(0.5 * (step / 2));
+      ring_rst_n = 1'b0;
+      #1.0;
+      ring_rst_n = 1'b1;
+      ring_wait(id_read, result);
+      read_profile(step % PROFILES);
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1676,6 +1917,12 @@ module mtr_tb;
     traffic_load = 100;
     traffic_mode = TRAFFIC_ONE_BANK;
     wait_cycles(1200);
+
+    phase("every bank saturated in turn for 110 cycles, so its refresh is forced past a full queue");
+    for (int b = 0; b < 8; b++) begin
+      hot_bank = b;
+      wait_cycles(110);
+    end
 
     phase("one hot meter on port 0 every cycle, other ports on other banks");
     hot_bank_meter = hot[3];
@@ -1764,6 +2011,8 @@ module mtr_tb;
     ready_falls = 0;
     ready_last = 1'b0;
     first_beat_edge = -1;
+    free_meter = -1;
+    last_clk_rise = 0;
     traffic_mode = TRAFFIC_IDLE;
     traffic_load = 0;
     length_mode = LENGTH_MIXED;
@@ -1784,6 +2033,7 @@ module mtr_tb;
     last_driven = '0;
     ring_release_edges = 0;
     ring_edge_in_reset = 1'b1;
+    ring_reset_pulse = 1'b0;
     ring_edge_view = VIEW_DOWN;
     ring_edges = 0;
     ring_node_busy = 1'b0;
