@@ -115,10 +115,15 @@ module mtr_profiles import mtr_pkg::*; (
         end
 
         // A write restarts the phase and keeps the window number
+        // A write at the edge that ends a window keeps the number that this edge gives, because the write
+        // response reports the new tick.
         if (write_here[i]) begin
           phase[i] <= '0;
           remainder[i] <= '0;
           clock_state[i].eighths <= '0;
+          if (tick_advance && profile[i].mode && last) begin
+            clock_state[i].number <= clock_state[i].number + 1'b1;
+          end
         end else if (tick_advance && profile[i].mode) begin
           if (last) begin
             phase[i] <= '0;
