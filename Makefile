@@ -93,7 +93,7 @@ endif
 equiv: $(EQUIV_RESULTS)
 
 # Testbench
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench

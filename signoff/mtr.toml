@@ -59,3 +59,8 @@ reason = "the scan chains and the lockup latch are stitched after global placeme
 what = "latch"
 names = ["scan_lockup*"]
 reason = "the lockup latch that keeps the ring-domain segment of a scan chain from racing the core-clock flops"
+
+[[coverage.exclude]]
+module = "mtr_ring_access"
+text = ["default: begin"]
+reason = "the state register holds seven encodings and is never assigned the eighth"
