@@ -328,7 +328,10 @@ rule as the true number of ticks since the meter's last update. Two cases are
 the exception. A stamp that the ring writes more than 32,600 ticks behind the
 present, or a window stamp that it writes ahead of the profile's window number,
 gives a free outcome, because the refresh can reach the word at any tick of its
-pass. A ring read can return a word that a refresh has rewritten, with a later
+pass. The same holds after a ring write changes a token-bucket profile's rate
+or burst: the ticks between a meter's last update and the write are refilled
+at the old rate if a refresh reached the word in between, and at the new rate
+otherwise. A ring read can return a word that a refresh has rewritten, with a later
 stamp and the refill or window roll applied.
 
 Register ring
