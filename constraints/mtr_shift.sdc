@@ -45,3 +45,17 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring to core crossing
+# The handshake levels and the held flit cross between the clocks as in functional mode, and they stay
+# asynchronous while shifting, because only the chains are meant to be in step. Each keeps a bound of one shift
+# period, and hold is not checked across them.
+set ring_launch [get_cells -hierarchical {*access_request* *access_write* *access_space* *access_index* *access_data*}]
+set_max_delay 10000 -ignore_clock_latency -from $ring_launch -to [get_clocks clk]
+set_false_path -hold -from $ring_launch -to [get_clocks clk]
+
+# Core to ring crossing
+# The same holds for the acknowledge, the running flag and the held answer.
+set core_launch [get_cells -hierarchical {*access_acknowledge* *core_running* *access_status* *access_read_data*}]
+set_max_delay 10000 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
+set_false_path -hold -from $core_launch -to [get_clocks ring_clk]

@@ -105,6 +105,9 @@ foreach name [lsort -dictionary $macro_names] {
   }
   if {$tile % 2 == 0} {
     set x [expr {$left + floor(($pair_middle - $sram_width - $left) / $site_width) * $site_width}]
+    # Put an M5 track 12 nm west of the pin column, half a pitch off; on the pitch or 36 nm off, the
+    # router left spacing violations at every pin and between the pair's obstructions.
+    set x [expr {floor(($x - 0.060) / 0.048) * 0.048 + 0.024}]
     set orientation R0
   } else {
     set x $pair_middle

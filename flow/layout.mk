@@ -43,3 +43,76 @@ picture: $(LAYOUT_PICTURE)
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --flow flow
+
+# Layout from the clock trees on
+
+CTS_DEF := $(LAYOUT)/4_cts.def
+ROUTED_DEF := $(LAYOUT)/5_route.def
+FINAL_DEF := $(LAYOUT)/6_final.def
+FINAL_GDS := $(LAYOUT)/6_final.gds
+FINAL_PICTURE := $(LAYOUT)/6_final.png
+VIEWS_DIR := $(LAYOUT)/views
+VIEW_CORNERS := ss tt ff
+VIEWS := $(VIEWS_DIR)/mtr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mtr_$(corner).lib)
+
+CORNER_COMMON := flow/layout.mk flow/corners.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+.PHONY: cts route final gds views
+
+# Clock trees and repair at both corners
+$(LAYOUT)/cts.stamp: $(PLACED_DEF) FORCE
+	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(PLACED_DEF) $(CORNER_COMMON) flow/cts.tcl
+
+$(CTS_DEF) $(LAYOUT)/4_cts.odb &: $(LAYOUT)/cts.stamp
+	@echo "layout: clock trees on $(PLACED_DEF)"
+	$(LAYOUT_ENV) $(call run_layout,flow/cts.tcl,$(LAYOUT)/cts.log)
+
+cts: $(CTS_DEF)
+
+# Global and detailed routing, repair and fill
+$(LAYOUT)/route.stamp: $(CTS_DEF) FORCE
+	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(CTS_DEF) $(CORNER_COMMON) flow/route.tcl
+
+$(ROUTED_DEF) $(LAYOUT)/5_route.odb &: $(LAYOUT)/route.stamp
+	@echo "layout: routing of $(CTS_DEF)"
+	$(LAYOUT_ENV) $(call run_layout,flow/route.tcl,$(LAYOUT)/route.log)
+
+route: $(ROUTED_DEF)
+
+# Final checks, DEF, netlist, constraints and parasitics
+$(LAYOUT)/final.stamp: $(ROUTED_DEF) FORCE
+	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(ROUTED_DEF) $(CORNER_COMMON) flow/finish.tcl
+
+$(FINAL_DEF) $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.v $(LAYOUT)/6_final.sdc &: $(LAYOUT)/final.stamp
+	@echo "layout: final checks of $(ROUTED_DEF)"
+	$(LAYOUT_ENV) $(call run_layout,flow/finish.tcl,$(LAYOUT)/final.log)
+
+# GDS merged from the kit's cell layouts
+# The SRAM model has no layout, so its cell is allowed to stay empty.
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@echo "layout: GDS of $(FINAL_DEF)"
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(LAYOUT)/gds.log 2>&1 \
+	  || { tail -5 $(LAYOUT)/gds.log >&2; exit 1; }
+
+gds: $(FINAL_GDS)
+
+# Picture of the routed design
+$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@echo "layout: picture of $(FINAL_DEF)"
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
+
+# Views of each corner, each in a session of its own
+$(VIEWS_DIR)/mtr.lef $(VIEWS_DIR)/mtr_ss.lib &: $(FINAL_DEF) flow/views.tcl $(CORNER_COMMON)
+	@echo "layout: views at ss"
+	$(LAYOUT_ENV) VIEW_CORNER=ss $(call run_layout,flow/views.tcl,$(LAYOUT)/views_ss.log)
+
+$(VIEWS_DIR)/mtr_tt.lib $(VIEWS_DIR)/mtr_ff.lib: $(VIEWS_DIR)/mtr_%.lib: $(FINAL_DEF) flow/views.tcl $(CORNER_COMMON)
+	@echo "layout: views at $*"
+	$(LAYOUT_ENV) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
+
+views: $(VIEWS) $(LAYOUT)/6_final.v $(LAYOUT)/6_final.sdc $(FINAL_GDS)

@@ -337,7 +337,8 @@ proc cut_tie_and_drive {port chain_net} {
     $driver disconnect
     remove_if_unloaded $inst
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] [$net getName]_buffer]
+  set buffer_name [string map {[ _ ] {}} [$net getName]]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] $buffer_name]
   set pin_box [[$block findBTerm $port] getBBox]
   $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED

@@ -1,0 +1,73 @@
+# Routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+set ::env(LAYOUT_INPUT) $::env(LAYOUT_DIR)/4_cts.odb
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+read_constraints
+add_sram_hold_margin
+
+# Derate the routing layers
+# M2 gives up half its tracks to pin access, and the upper layers keep room
+# for the crossbar on M5 and M7 and the header bus on M6.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# Route globally
+global_route -congestion_report_file $layout_dir/reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_groute
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_groute_repaired
+
+# Stop short of detailed routing when timing is far off
+# A miss of more than 2% of the period is not closed by the router, so it is
+# sent back to placement instead.
+set setup_floor [expr {-0.02 * 1111}]
+if {[sta::worst_slack -max -corner ss] < $setup_floor || [sta::worst_slack -min -corner ff] < -5} {
+  error "timing after global routing is too far off to route in detail"
+}
+write_db $layout_dir/5_1_groute.odb
+
+# Check antennas
+# The technology LEF has no antenna rules and the kit has no diode, so only
+# the router's bridges could cure a violation.
+repair_antennas -jumper_only
+check_antennas -report_file $layout_dir/reports/5_route_antennas.rpt
+
+# Route in detail
+detailed_route -output_drc $layout_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+finish_route
+
+# Repair on extracted wires
+# Input ports with a minimum delay of 0 meet hold by a few picoseconds, and
+# extraction can tip one of them over.
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -hold_margin 3 -extract_args $extraction -hold_args {-hold_margin 3 -hold_missed_only}
+report_stage 5_route
+
+# Stop on any violation left
+set violations [finish_route]
+if {$violations > 0} {
+  error "$violations routing violations remain"
+}
+
+# Fill the rows
+# Decap cells carry M1 shapes that could meet the wires, so only plain
+# fillers go in after routing.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Save the stage
+write_db $layout_dir/5_route.odb
+write_def $layout_dir/5_route.def
