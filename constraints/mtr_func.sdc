@@ -6,7 +6,10 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Ring clock
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+# It is timed at four core periods, tighter than its 5 ns, because at 5,000 ps the timer finds no common
+# period with the core clock (STA-1010), and an audit of the clock trees across both clocks did not end in
+# 36 minutes.
+create_clock -name ring_clk -period 4444 [get_ports ring_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
@@ -68,7 +71,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 4444 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring to core crossing
@@ -92,6 +95,6 @@ set_false_path -hold -from $core_launch -to [get_clocks ring_clk]
 # the segment is a crossing like any other and keeps a bound of one ring period; the chain's end at its scan
 # output is cut. The shift mode times both, with both clocks at 100 MHz together.
 set ring_scan_inputs [get_pins -hierarchical u_ring_node.*/SI]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to $ring_scan_inputs
+set_max_delay 4444 -ignore_clock_latency -from [get_clocks clk] -to $ring_scan_inputs
 set_false_path -hold -from [get_clocks clk] -to $ring_scan_inputs
 set_false_path -from [get_clocks ring_clk] -to [get_ports scan_out*]
