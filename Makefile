@@ -125,6 +125,19 @@ ci-early: early
 
 ci-floorplan: check-floorplan
 
+# Whole sign-off
+# Every stage from synthesis to the GDS and the hand-off views, then the sign-off command and the project's own
+# checks on the final netlist. The command writes its report to $(BUILD)/signoff/mtr.
+.PHONY: signoff handoff
+handoff: final views
+
+signoff: handoff
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
+	exit $${status:-0}
+
+SIGNOFF_JOBS ?= 8
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff $(LAYOUT)
 
