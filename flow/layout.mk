@@ -116,3 +116,12 @@ $(VIEWS_DIR)/mtr_tt.lib $(VIEWS_DIR)/mtr_ff.lib: $(VIEWS_DIR)/mtr_%.lib: $(FINAL
 	$(LAYOUT_ENV) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
 
 views: $(VIEWS) $(LAYOUT)/6_final.v $(LAYOUT)/6_final.sdc $(FINAL_GDS)
+
+# README picture of the streamed layout
+# Generated into doc/ and committed with this rule as its generator.
+doc/layout.png: $(FINAL_GDS) flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd width=440 -rd height=528
+
+.PHONY: readme-picture
+readme-picture: doc/layout.png
