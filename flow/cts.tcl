@@ -51,7 +51,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] ""} [$bterm getName]]_out
-  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name $name
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_buffer -net_name $name
   puts "Ports: [$bterm getName] buffered behind [[$driver getInst] getName]"
 }
 
@@ -103,7 +103,7 @@ set ring_root [[[$block findBTerm ring_clk] getNet] getName]
 set delay_buffers 0
 while {$core_latency - $ring_latency > 12} {
   set buffer [insert_buffer -net $ring_root -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name ring_clk_delay -net_name ring_clk_delay]
+    -buffer_name ring_clk_delay_buffer -net_name ring_clk_delay]
   set_dont_touch $buffer
   incr delay_buffers
   estimate_parasitics -placement
@@ -196,7 +196,7 @@ foreach inst [$block getInsts] {
     }
     set feed [[[$driver getInst] findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] ${name}_buffer]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block $name]

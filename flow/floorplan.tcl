@@ -44,6 +44,14 @@ set width [expr {(-2 * ($aspect - 1) * $margin + sqrt(pow(2 * ($aspect - 1) * $m
 set sites [expr {round($width / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {round(($aspect * ($core_width + 2 * $margin) - 2 * $margin) / $row_height)}]
+puts [format "Outline: the netlist asks for %d sites x %d rows" $sites $rows]
+
+# Use the outline frozen at RTL freeze
+# It was sized as above from the frozen netlist (12,558.9 um2 of cells with scan flops and 2,247.2 um2 of SRAMs),
+# so later netlists of the same RTL keep the die that the chip has planned for.
+set sites 2849
+set rows 685
+set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

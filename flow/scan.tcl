@@ -167,7 +167,8 @@ proc buffer_net_by_location {net limit level} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set buffer [odb::dbInst_create $block $master ${name}_${level}_$count]
+    # Name the buffer apart from its net, or the parasitics reader takes the net's nodes for the buffer's pins.
+    set buffer [odb::dbInst_create $block $master ${name}_${level}_${count}_buffer]
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block ${name}_${level}_$count]
