@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # Add the mesh, its M9 straps the supply pins
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+# The mesh runs at 10.8 um; at 21.6 um the SRAM pins saw 2.3% of static drop.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
 
 # Join the layers
 # The cut pitches of M6 to M7 and M8 to M9 are set wider than the tool's

@@ -49,6 +49,12 @@ scheme = "qualified"
 from = ["u_ring_node.access_write", "u_ring_node.access_space", "u_ring_node.access_index", "u_ring_node.access_data", "u_ring_access.access_status", "u_ring_access.access_read_data"]
 reason = "the flit and the answer are held from the edge that raises their level until the other side's level returns"
 
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+reason = "the chain that holds the ring-domain segment ends on a ring-domain flop; its scan output carries data only while shifting, when both clocks come from the tester in phase"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
