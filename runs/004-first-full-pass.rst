@@ -84,3 +84,42 @@ Four groups of checks did not:
 * The figures had no row in the run table of the sign-off command yet.
 
 The routed picture of the README is the streamed GDS of this run.
+
+Second run and the grid
+-----------------------
+
+With the buffers renamed, the whole sign-off was run again on the same layout
+(commit ``7ed3a79``). Structure, equivalence (6 of 6), the RTL
+comparison, gate simulation (16 of 16), LVS, DRC, parasitics, slack (42 of 42),
+electrical and power then passed. Two checks failed::
+
+    FAIL  crossings    4 of 5 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry:
+            u_ring_node.out_data[51] (ring_clk) to scan_out[8] (clk)
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.3344 % (at most 2), 16.3 mV at g_bank[5].u_bank.u_sram.u_macro
+
+The crossing is the scan output of the chain that ends in the ring segment,
+which carries data only while shifting; it now has its own entry. The drop sat
+at the SRAMs, fed over seven M9 straps of each supply at a 21.6 um pitch. Two
+grids were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Routing
+     - Static drop
+   * - As run: M5 at 5.4 um, M8 and M9 at 21.6 um
+     - clean
+     - 2.33% (VDD), 2.35% (VSS)
+   * - M5 at 2.7 um, M8 and M9 at 10.8 um
+     - 3 violations left, overflow on 12 gcell edges (M5 carries the crossbar)
+     - not run
+   * - M5 at 5.4 um, M8 and M9 at 10.8 um (kept)
+     - clean, setup +26.8 ps at SS, hold +3.1 ps at FF (flow)
+     - 1.70% (11.9 mV), power 91.6 mW (power and IR run only)
+
+The constraint audit with parasitics (clocks, sdc, constrained, exceptions)
+again ran into its time-out. The whole sign-off has not yet been run on the
+kept grid, so DRC, LVS and the routing checks of that grid are unchecked.

@@ -69,3 +69,33 @@ column.
      - -
      - 15,345 (81,942 cells in synthesis)
      - `Update loop with the forward choice in B3 <003-loop-restructure.rst>`__
+   * - Full pass, first sign-off
+     - ``61da0dc``
+     - GDS, whole sign-off
+     - +31.6 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 13,344
+     - `First full pass <004-first-full-pass.rst>`__
+   * - Full pass, second sign-off
+     - ``7ed3a79``
+     - GDS, whole sign-off
+     - +25.4 (flow)
+     - 0
+     - +3.1 (flow)
+     - 0
+     - 0
+     - 13,344
+     - `First full pass <004-first-full-pass.rst>`__
+   * - Mesh at 10.8 um
+     - ``d679fb8``
+     - GDS, power and IR only
+     - +26.8 (flow)
+     - 0
+     - +3.1 (flow)
+     - 0
+     - 0 (router)
+     - -
+     - `First full pass <004-first-full-pass.rst>`__

@@ -12,11 +12,41 @@ block on two register stages.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named in the last column (records in [runs/](runs/index.rst)). Sign-off
+figures are from the whole run of the sign-off command on commit `7ed3a79` unless marked.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.111 ns, 33 ps uncertainty | +31.6 ps worst slack | sign-off, `61da0dc` |
+| Hold at FF | 8 ps uncertainty | +2.4 ps worst slack | sign-off, `61da0dc` |
+| Ring clock | 5.0 ns, asynchronous | timed at 4.444 ns, met | sign-off, `61da0dc` |
+| Scan shift | 100 MHz, 16 chains within 10% | 16 chains of 1,149 to 1,150 flops; shift simulation passes | own checks, `7ed3a79` |
+| Request to response, no contention | at most 14 cycles | 11 cycles | testbench `latency` |
+| Sustained throughput, uniform random | 3,500 per 1,000 cycles at depth 2 (3,800 locked for depth 4) | 3,537 | testbench `workload` |
+| Queue depth | 2 to 6, nearest the planned size | 2 | First synthesis and the queue depth |
+| Cells | about 50,000 placed (estimate) | 84,873 at depth 4, 75,744 at depth 2 (first synthesis); 85,563 placed | runs 001, 004 |
+| Worst setup slack after placement | within about 5% of the period | -57.4 ps (5.2%) | First placement |
+| Outline | 1.2 high to 1 wide, 52% at start | 156.006 x 187.110 um, 52.04% | floorplan check |
+| Header bus | exactly two register stages | 2 flops on every bit | own checks |
+| Static IR drop | at most 2% per rail | 2.33% (grid as signed off); 1.70% on the denser mesh | sign-off; power and IR run `d679fb8` |
+| DRC, LVS | clean | 0 violations; LVS passes | sign-off, `7ed3a79` |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | before recovery: SLVT 5.5%, LVT 15.1%, RVT 79.4%; recovery not run | own checks |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% and 99.6%; 28 of 30, 14 of 20 | sign-off |
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. The RTL is frozen and the outline is fixed at
+2,849 sites by 685 rows (153.846 x 184.950 um of core), sized at 52% from the
+scan-mapped netlist with its SRAMs. Setup and hold are met in both modes at
+every corner, the layout is DRC and LVS clean, and the netlist is proved equal
+to the RTL. Open items, each in `signoff/pending` with its figure:
+
+- The locked throughput goal of 3,800 is the bar for depth 4; at the chosen depth 2 the bar is 3,500, met at 3,537.
+- Static IR drop was 2.33% on the signed-off grid; the denser M8 and M9 mesh now committed measures 1.70%, and the whole sign-off has not been run on it.
+- The sign-off command's audit of the constraints with parasitics (clocks, sdc, constrained, exceptions) times out after 60 minutes on this design; the same checks pass on the placed DEF in CI.
+- The crossing entry for the ring segment's scan output was added after the last whole run.
+- Leakage recovery to the Vt mix, the hand-off views from the recovered database and the TT leakage figures are later work.
+- A second mutant draw (`--seed 2`) catches 24 of 30; the six survivors were each traced to logic that the ports cannot show.
 
 ## Building
 
