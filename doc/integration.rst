@@ -215,7 +215,7 @@ Power
 -----
 
 The supply pins are the M9 straps of the block's mesh, ``VDD`` and ``VSS``,
-1.6 um wide on a 21.6 um pitch. Connect your grid to them on M9.
+1.6 um wide on a 10.8 um pitch. Connect your grid to them on M9.
 
 The block's static IR drop is limited to 2% of the supply on each rail, at the
 typical corner and with 1.8 mW for each SRAM. That drop is counted from the

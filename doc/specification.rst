@@ -739,7 +739,7 @@ Power grid
 
 The standard cells get their supply from rails on M1 and M2. Straps on M5 and
 M6 (5.4 um pitch) and M7 (10.8 um pitch) tie the rails to a mesh of M8 and M9
-straps, 1.6 um wide on a 21.6 um pitch, and the M9 straps are the block's
+straps, 1.6 um wide on a 10.8 um pitch, and the M9 straps are the block's
 supply pins (``VDD`` and ``VSS``). The SRAMs have their supply on M4 bars,
 which connect to the M5 straps over them. The static drop must stay within 2%
 of the supply on each rail, counting 1.8 mW for each SRAM.
@@ -766,6 +766,18 @@ Each bank pipe has one clock gate. Its enable covers queued groups, groups in
 flight, a non-empty history, a due refresh and ring work, and also the clear
 and the synchronized reset, because after a reset nothing else is pending and
 the clear writes would not be clocked. Its test enable is ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at queue depth 2. A later change needs a reason from a
+report, a review finding or a failing test. The outline is fixed from the
+frozen netlist: 12,558.9 um2 of cells with every flop counted as its scan flop,
+plus 2,247.2 um2 for the eight SRAMs, is 14,806.1 um2, which at 52% asks for
+28,473 um2 of core. At 1.2 high to 1 wide with a 1.08 um margin this rounds to
+2,849 sites by 685 rows, a core of 153.846 x 184.950 um and a die of
+156.006 x 187.110 um, at 52.04% starting utilization. The floorplan script
+keeps these numbers and still prints what the netlist asks for.
 
 Leakage recovery
 ----------------
