@@ -121,5 +121,24 @@ grids were tried:
      - 1.70% (11.9 mV), power 91.6 mW (power and IR run only)
 
 The constraint audit with parasitics (clocks, sdc, constrained, exceptions)
-again ran into its time-out. The whole sign-off has not yet been run on the
-kept grid, so DRC, LVS and the routing checks of that grid are unchecked.
+again ran into its time-out. The run ended as follows, and its figures were
+written to the run table of the sign-off command (``runs/signoff.csv``)::
+
+    SIGNOFF FAIL mtr (not signed off): 21 passed; failed: crossings, ir, clocks,
+      sdc, constrained, exceptions, goals
+    figures: bench_updates_per_kcycle=3537 bench_idle_latency_cycles=11
+      synth_cells=76342 cell_area_um2=13344 wire_length_um=6.0789e+05
+      power_mw=91.651 setup_slack_ns=0.03157 hold_slack_ns=0.002396
+
+The power and IR run on the kept grid (commit ``d679fb8``) reported::
+
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 14 pin shapes on M9
+    figures: power_mw=91.625 ir_drop_pct=1.701 ir_drop_mv=11.907
+
+The whole sign-off has not yet been run on the kept grid, so DRC, LVS and the
+routing checks of that grid are unchecked. The picture below is the streamed
+GDS of the kept grid (KLayout, 440 px), the same as the README's.
+
+.. image:: 004-first-full-pass.png
+   :width: 400
