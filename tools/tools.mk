@@ -1,7 +1,7 @@
 # Tool commands for the Makefile
 
 SYNTH_THREADS ?= 4
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 8
 
