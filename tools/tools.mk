@@ -21,9 +21,13 @@ gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) 2>&1 | tee $(1)/synth.l
 endef
 
 # Layout
+# LAYOUT_HOOKS holds the router's own steps, which the flow scripts call by name.
 # $(call run_layout,SCRIPT,LOG): one flow script with a fixed thread count, so that runs repeat exactly.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 define run_layout
-THREADS=$(LAYOUT_THREADS) laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit -log $(2) $(1)
+LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) THREADS=$(LAYOUT_THREADS) laypnr -threads $(LAYOUT_THREADS) -no_splash \
+  -no_init -exit -log $(2) $(1)
 endef
 
 # Simulation
