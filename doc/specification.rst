@@ -786,7 +786,28 @@ You close timing first with SLVT, LVT and RVT cells all available. Recovery
 then swaps cells with slack to a higher Vt on the routed database, until SLVT
 is at most 35% and RVT at least 30% of the cells. The update loop keeps its
 SLVT cells. Setup and hold must stay met at SS and FF, and the header bus must
-still take two cycles. Recovery has not been run yet.
+still take two cycles.
+
+The mix is met before recovery, because synthesis and repair pick RVT first
+and use faster cells only on paths that need them. Recovery therefore aims at
+leakage. It runs on the routed database with extracted parasitics at both
+corners and swaps SLVT and LVT cells to RVT, or SLVT to LVT, most slack first
+and in batches of 2,000. A swap stands only while the worst setup slack
+through the cell stays at 15 ps or more at SS and hold stays met at FF, and a
+batch that makes the design's worst slack worse is taken back. The flavours
+share footprints and pins, so no cell moves and no wire changes. These cells
+keep their flavour:
+
+* every cell on a path into an L2 or history register of the update loop,
+  and the L1 and L2 logic itself
+* every cell with a pin on a clock network, registers included, because a
+  flavour's pin capacitance moves the clock arrival and hold at FF is met by
+  only a few picoseconds
+* the header stage flops, which are fixed in their columns
+
+``make leakage`` writes the cells and the TT leakage of each flavour before and
+after recovery, summed from the kit's Liberty (the average over input states
+for the standard cells).
 
 Sizes and margins
 -----------------

@@ -37,6 +37,9 @@ foreach corner $corners {
 # Read the saved stage
 read_db $::env(LAYOUT_INPUT)
 
+# Read the router's own steps
+source $::env(LAYOUT_HOOKS)
+
 # Set wire estimates
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -90,6 +93,15 @@ proc repair_hold {} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 5 -hold_missed_only
   set_dont_use $delay_cells
+}
+
+# Count the routing violations of the present layout
+proc count_route_violations {report} {
+  drt::check_drc -output_file $report
+  set file [open $report]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $violations
 }
 
 # Report slack, skew and size under a stage's name

@@ -1,18 +1,15 @@
 # Final checks and hand-off files
 
 set flow_dir [file dirname [file normalize [info script]]]
-set ::env(LAYOUT_INPUT) $::env(LAYOUT_DIR)/5_route.odb
+set ::env(LAYOUT_INPUT) $::env(LAYOUT_DIR)/5_recover.odb
 source $flow_dir/corners.tcl
 set ::clock_tree_built 1
 read_constraints
 
 # Check placement and wiring
 check_placement -verbose
-set wiring_faults [check_wiring]
-drt::check_drc -output_file $layout_dir/reports/6_final_drc.rpt
-set file [open $layout_dir/reports/6_final_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $file]]
-close $file
+set wiring_faults [count_wiring_faults]
+set violations [count_route_violations $layout_dir/reports/6_final_drc.rpt]
 puts "Final: $wiring_faults wiring faults, $violations routing violations"
 
 # Write the layout before extraction

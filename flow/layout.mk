@@ -55,10 +55,10 @@ VIEWS_DIR := $(LAYOUT)/views
 VIEW_CORNERS := ss tt ff
 VIEWS := $(VIEWS_DIR)/mtr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mtr_$(corner).lib)
 
-CORNER_COMMON := flow/layout.mk flow/corners.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+CORNER_COMMON := flow/layout.mk flow/corners.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
-.PHONY: cts route final gds views
+.PHONY: cts route recover final gds views leakage
 
 # Clock trees and repair at both corners
 $(LAYOUT)/cts.stamp: $(PLACED_DEF) FORCE
@@ -80,13 +80,36 @@ $(ROUTED_DEF) $(LAYOUT)/5_route.odb &: $(LAYOUT)/route.stamp
 
 route: $(ROUTED_DEF)
 
+# Leakage recovery by threshold voltage
+RECOVERED_DB := $(LAYOUT)/5_recover.odb
+
+$(LAYOUT)/recover.stamp: $(ROUTED_DEF) FORCE
+	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(ROUTED_DEF) $(CORNER_COMMON) flow/recover.tcl
+
+$(RECOVERED_DB) $(LAYOUT)/5_route.v &: $(LAYOUT)/recover.stamp
+	@echo "layout: leakage recovery of $(ROUTED_DEF)"
+	$(LAYOUT_ENV) $(call run_layout,flow/recover.tcl,$(LAYOUT)/recover.log)
+
+recover: $(RECOVERED_DB)
+
 # Final checks, DEF, netlist, constraints and parasitics
-$(LAYOUT)/final.stamp: $(ROUTED_DEF) FORCE
-	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(ROUTED_DEF) $(CORNER_COMMON) flow/finish.tcl
+$(LAYOUT)/final.stamp: $(RECOVERED_DB) FORCE
+	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(RECOVERED_DB) $(CORNER_COMMON) flow/finish.tcl
 
 $(FINAL_DEF) $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.v $(LAYOUT)/6_final.sdc &: $(LAYOUT)/final.stamp
-	@echo "layout: final checks of $(ROUTED_DEF)"
+	@echo "layout: final checks of $(RECOVERED_DB)"
 	$(LAYOUT_ENV) $(call run_layout,flow/finish.tcl,$(LAYOUT)/final.log)
+
+# Cells and TT leakage by flavour before and after recovery
+LEAKAGE_REPORTS := $(LAYOUT)/reports/leakage_route.txt $(LAYOUT)/reports/leakage_final.txt
+
+$(LAYOUT)/reports/leakage_route.txt: $(LAYOUT)/5_route.v scripts/leakage_by_vt.py
+	python3 scripts/leakage_by_vt.py $< > $@
+
+$(LAYOUT)/reports/leakage_final.txt: $(LAYOUT)/6_final.v scripts/leakage_by_vt.py
+	python3 scripts/leakage_by_vt.py $< > $@
+
+leakage: $(LEAKAGE_REPORTS)
 
 # GDS merged from the kit's cell layouts
 # The SRAM model has no layout, so its cell is allowed to stay empty.
@@ -115,7 +138,7 @@ $(VIEWS_DIR)/mtr_tt.lib $(VIEWS_DIR)/mtr_ff.lib: $(VIEWS_DIR)/mtr_%.lib: $(FINAL
 	@echo "layout: views at $*"
 	$(LAYOUT_ENV) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(LAYOUT)/views_$*.log)
 
-views: $(VIEWS) $(LAYOUT)/6_final.v $(LAYOUT)/6_final.sdc $(FINAL_GDS)
+views: $(VIEWS) $(LAYOUT)/6_final.v $(LAYOUT)/6_final.sdc $(FINAL_GDS) $(LEAKAGE_REPORTS)
 
 # README picture of the streamed layout
 # Generated into doc/ and committed with this rule as its generator.

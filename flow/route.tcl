@@ -46,17 +46,40 @@ check_antennas -report_file $layout_dir/reports/5_route_antennas.rpt
 
 # Route in detail
 detailed_route -output_drc $layout_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-finish_route
+finish_routes
 
 # Repair on extracted wires
 # Input ports with a minimum delay of 0 meet hold by a few picoseconds, and
 # extraction can tip one of them over.
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -hold_margin 3 -extract_args $extraction -hold_args {-hold_margin 3 -hold_missed_only}
+repair_extracted $platform/rcx_patterns.rules 3
 report_stage 5_route
 
-# Stop on any violation left
-set violations [finish_route]
+# Route again the nets of any violation left
+# A marker that the router gave up on sits in a crowded window, mostly at the
+# SRAM pins. Its signal nets lose their wires and are routed afresh around the
+# rest, which stays fixed.
+set violations [count_route_violations $layout_dir/reports/5_route_check.rpt]
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  set file [open $layout_dir/reports/5_route_check.rpt]
+  set nets [lsort -unique [regexp -all -inline -line {net:[^ \t]+} [read $file]]]
+  close $file
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set rerouted 0
+  foreach name $nets {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  global_route -end_incremental
+  puts "Route: round $round, $violations violations, $rerouted nets routed again"
+  detailed_route -output_drc $layout_dir/reports/5_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  finish_routes
+  set violations [count_route_violations $layout_dir/reports/5_route_check.rpt]
+}
 if {$violations > 0} {
   error "$violations routing violations remain"
 }
