@@ -61,7 +61,11 @@
       "+test=ranges",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=collision",
+      "+test=reset_cross",
+      "+test=profile_drain",
+      "+test=window_rules"
     ]
   },
   "spec": "doc/specification.rst",

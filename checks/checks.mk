@@ -13,11 +13,11 @@ KIT_CLOCK_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SRAM_MODEL := models/fakeregfile_128x64.sv
 CHECK_MODELS := $(SRAM_MODEL) $(wildcard checks/models/*.v)
 
-.PHONY: checks check-scan-shift check-four-state check-header-stages check-vt-mix
-.PHONY: check-cases case-scan-si-moved case-scan-se-low case-four-state-reset-removed
+.PHONY: checks check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix
+.PHONY: check-cases case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy
 .PHONY: case-header-extra-flop case-header-bypass case-vt-all-slvt
 
-checks: check-scan-shift check-four-state check-header-stages check-vt-mix
+checks: check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix
 
 # Check commands
 # $(call scan_shift,NETLIST,CHAINS,OUT) logs to OUT/check.log
@@ -31,6 +31,12 @@ endef
 define four_state
 checks/four_state.sh $(2) "$(call simulate,$(2)/files.f,four_state_tb,1,)" $(1) $(SRAM_MODEL) \
   $(KIT_CLOCK_GATE_MODEL) checks/four_state_tb.sv
+endef
+
+# $(call reset_views,RTL_FILES,OUT) logs to OUT/simulation.log
+define reset_views
+checks/reset_views.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=reset_cross +period_ns=1.111)" $(1) \
+  $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) tb/mtr_model.sv tb/mtr_tb.sv
 endef
 
 # $(call header_stages,NETLIST,LOG)
@@ -50,6 +56,9 @@ check-scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
 check-four-state:
 	$(call four_state,$(RTL),$(CHECKS_BUILD)/four_state)
 
+check-reset-views:
+	$(call reset_views,$(RTL),$(CHECKS_BUILD)/reset_views)
+
 check-header-stages: $(CHECK_NETLIST)
 	$(call header_stages,$(CHECK_NETLIST),$(CHECKS_BUILD)/header_stages.log)
 
@@ -59,8 +68,8 @@ check-vt-mix: $(CHECK_NETLIST)
 
 # Planted faults
 # Each case writes a bad input from a good one and passes only when its check fails on the planted fault.
-check-cases: case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-header-extra-flop \
-  case-header-bypass case-vt-all-slvt
+check-cases: case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy \
+  case-header-extra-flop case-header-bypass case-vt-all-slvt
 
 # $(call expect_failure,NAME,COMMAND,LOG,PATTERN)
 define expect_failure
@@ -90,6 +99,15 @@ case-four-state-reset-removed:
 	cp -r rtl $(BAD)/
 	patch -s -p1 -d $(BAD) < tests/cases/four_state_rob_reset_removed.patch
 	$(call expect_failure,$@,$(call four_state,$(BAD_RTL),$(BAD)),$(BAD)/simulation.log,rsp0_valid is unknown)
+
+case-reset-views-raw-copy: BAD = $(CASES_BUILD)/reset_views
+case-reset-views-raw-copy: BAD_RTL = $(addprefix $(BAD)/,$(RTL))
+case-reset-views-raw-copy:
+	rm -rf $(BAD)
+	mkdir -p $(BAD)
+	cp -r rtl $(BAD)/
+	patch -s -p1 -d $(BAD) < tests/cases/reset_views_raw_copy.patch
+	$(call expect_failure,$@,$(call reset_views,$(BAD_RTL),$(BAD)),$(BAD)/simulation.log,u_ring_node.core_reset changed)
 
 case-header-extra-flop: BAD = $(CASES_BUILD)/header_extra_flop
 case-header-extra-flop: $(CHECK_NETLIST)

@@ -307,3 +307,98 @@ every finding.
        status field, had no stated outcome.
      - Both are ignored.
      - ``+test=ranges``
+
+Second review of the plan
+-------------------------
+
+A second reading of the requirements and the plan found the cases below. Each
+was worked through the design as built and given a directed run. Where the
+design failed it was fixed at the cause, and where it already held the row
+says what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Groups for one meter enter B0 every second cycle, so the first group's
+       write and the fourth group's read meet on one edge at one address.
+       The macro defines no read data then, and the fourth group still takes
+       its profile number from that word, so a wrong rate or limit decides
+       its conform bits. A model that returns the old word hides this.
+     - The group at distance 6 is always forwarded, so only the profile
+       number of its read is used. When the read and write addresses match
+       on one edge, the bank registers the written word's profile number and
+       uses it in place of that field. The SRAM model returns the old word
+       inverted in that case, so every run exercises it. With that model the
+       unfixed design failed six of the eight existing runs.
+     - ``+test=collision``, every profile with its own rate or limit and
+       one meter of each hit back to back, and every run that hits one meter
+       back to back
+   * - R2
+     - serious
+     - The other domain's reset copy asserts asynchronously into registers
+       that keep running. A ring node waiting for the acknowledge can return
+       to idle while its response register misses the reset, so no response
+       is ever sent. The core side has the same fault when ``ring_rst_n``
+       falls.
+     - The asynchronous copy only catches the pulse, and two flops of the
+       receiving clock follow it before any logic reads it. The core side
+       holds its answer through its own reset and raises the acknowledge a
+       cycle after the answer.
+     - ``+test=reset_cross``, both resets falling at instants swept across
+       the other clock's period, every access answered exactly once. The
+       assertion that each side's view of the other reset changes only at
+       its own clock edges reads the RTL hierarchy, so it runs in
+       ``make check-reset-views`` and not in the sign-off runs
+   * - R3
+     - moderate
+     - A profile write that drains only the pipes leaves queued groups of a
+       beat to be evaluated with the new profile while other groups of the
+       same beat used the old one.
+     - None needed in the design. A profile write stops intake and waits
+       until the beat buffer, every bank queue and every pipe are empty, so
+       the write falls between beats.
+     - ``+test=profile_drain``. A design that skips the drain fails it. One
+       that drains only some queues or skips the beat buffer passes, because
+       the write also waits until every bank reports idle, which covers its
+       queue, so those drain conditions are redundant.
+   * - R4
+     - moderate
+     - At queue depth 2 the permitted wire stage from dispatch to the far bank
+       row would hold each slot a cycle longer and pull the throughput below
+       the 3.5 bar.
+     - None needed in the design. Timing was closed without any added stage,
+       so the latency stays at 11 cycles and the workload run measures the
+       depth-2 throughput as built. The locked goal of 3,800, which is the
+       bar for depth 4, stays listed as open.
+     - ``+test=workload`` (``updates_per_kcycle``), ``+test=latency``
+       (``idle_latency_cycles`` of 11)
+   * - R5
+     - moderate
+     - After several idle windows the plan leaves the new window start open.
+       Advancing by whole windows needs a divider, and restarting at the
+       request's tick lets the sweep's timing change later decisions.
+     - None needed in the design. Windows are aligned to the profile's window
+       clock, so a meter idle for two windows or more starts the present
+       window with both counts 0. The interface now works the example
+       through.
+     - ``+test=window_rules``, the example on 24 meters that the refresh
+       reaches at different ticks, in two rounds
+   * - R6
+     - moderate
+     - A token-bucket meter at -12,000 whose profile is rewritten as a window
+       profile has its count read as 1,036,576, so every request is refused
+       for a whole window although the meter carried no traffic.
+     - In window mode B2 limits the stored count to 0 to 1,048,575 before the
+       roll. The interface asks you to rewrite a profile's meter words after
+       its mode changes.
+     - ``+test=window_rules``, meters at -12,000 with a stamp equal to, one
+       behind and two behind the window number, and ring-written counts out
+       of range

@@ -250,3 +250,9 @@ recorded so far stop after placement, so none of them has been written yet.
 
 The SRAM has a typical timing model only, so its delays are the same at all
 corners, and any figure that rests on them is an estimate.
+
+The block never depends on the macro's read data when a read and a write meet
+at one address on one edge. The group that reads then is forwarded from the
+bank's result history, and its profile number is taken from the word being
+written. Any two-port macro of the same size can therefore take the model's
+place whatever it returns in that case.

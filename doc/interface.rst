@@ -295,10 +295,11 @@ Sliding window update
 A request with length ``len`` at tick ``t`` on a window meter whose profile has
 limit ``L``, window number ``W`` and elapsed eighths ``E`` at tick ``t``:
 
-1. ``d = (W - stamp) mod 65,536``. ``d = 0``: the counts stand. ``d = 1``:
-   the previous count takes the current count and the current count is 0.
-   ``d = 65,535``: the stamp is one window ahead, the counts stand and the
-   stamp is kept. Any other ``d``: both counts are 0.
+1. The current count is the count field read as a signed 24-bit number and
+   limited to 0 to 1,048,575. ``d = (W - stamp) mod 65,536``. ``d = 0``: the
+   counts stand. ``d = 1``: the previous count takes the current count and the
+   current count is 0. ``d = 65,535``: the stamp is one window ahead, the
+   counts stand and the stamp is kept. Any other ``d``: both counts are 0.
 2. The estimate is ``A = current + (previous * (8 - E)) / 8``, truncated.
 3. The request conforms when ``A + S < L``, where ``S`` is the sum of lengths
    already added in this update.
@@ -308,7 +309,25 @@ limit ``L``, window number ``W`` and elapsed eighths ``E`` at tick ``t``:
    stamp).
 
 The current count of a valid profile stays below ``L + 16,384``, so it always
-fits the 20-bit previous field.
+fits the 20-bit previous field. A word last written in token-bucket mode, or by
+the ring, can hold any count, and the limit in step 1 keeps a negative token
+count from being read as a large window count.
+
+Window boundaries come from the profile's window clock, never from the meter.
+A meter that was idle for two windows or more therefore starts the present
+window with both counts 0, whichever tick its last update or refresh fell in,
+and its elapsed eighths are the profile's. For example, take a window of 40
+ticks and a limit of 4,000 bytes whose window clock restarted at tick 0, and an
+idle meter with both counts 0. An 8,000-byte request at tick 90 falls in the
+window that began at tick 80 and conforms. At tick 145 the meter is in the
+window that began at tick 120 with 5 eighths elapsed, its estimate is
+``0 + 8,000 * 3 / 8 = 3,000``, and a request conforms.
+
+A ring write that changes a profile's mode leaves the words of its meters as
+they are, and the next update reads each word by the rules of the new mode. A
+token count then becomes a window count under the limit above, and a tick stamp
+is compared as a window number, or the other way round. Rewrite the words of
+the profile's meters after a mode change to start them from a known state.
 
 Refresh
 -------
@@ -420,8 +439,9 @@ the domain's own clock.
    * - ``rst_n`` low
      - In the same cycle ``reqP_ready``, ``rspP_valid`` and ``hdr_out_valid``
        go low. All requests in flight are lost without response. The header
-       stages are emptied. The ring side answers hop-0 requests with "core in
-       reset", and an access in progress completes with that status.
+       stages are emptied. Within three ``ring_clk`` edges the ring side
+       answers hop-0 requests with "core in reset", and an access in progress
+       completes with that status.
    * - ``rst_n`` released
      - Every meter word is written to 0 over 128 cycles. During the clear
        ``reqP_ready`` stays low and the ring answers "core in reset". In the
@@ -429,8 +449,9 @@ the domain's own clock.
        ring accepts accesses.
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` goes low and the node neither takes nor passes
-       flits. Flits in the node are lost. The core side finishes an access
-       already started, and the meters keep running.
+       flits. Flits in the node are lost. Within three ``clk`` edges the core
+       side stops answering. It finishes an access already started, and the
+       meters keep running.
    * - ``ring_rst_n`` released
      - After two edges of ``ring_clk`` the node passes and takes flits again.
 
@@ -444,14 +465,21 @@ request that reaches the node in the first three ``ring_clk`` cycles after
 ``reqP_ready`` first rises can still be answered "core in reset". From the
 fourth cycle on it is taken.
 
+Each side learns of the other side's reset through a synchronizer of its own
+clock, so that every register of the running side sees the reset at the same
+edge. A hop-0 request that reaches the node in the first three ``ring_clk``
+cycles after ``rst_n`` falls can therefore still be taken. It is then answered
+with "core in reset" in the next empty slot, once the node sees the reset.
+
 When the ring side is reset while the core side performs an access, the core
 side finishes that access but never acknowledges it. A request that the ring
 raises after its reset is therefore always answered with its own result. A
 write taken by the node shortly before ``ring_rst_n`` falls may or may not be
-performed, and no response returns for it. A read or write whose
-acknowledgement the ring side has already seen when ``rst_n`` falls completes
-with status ok or "core in reset". In both cases the order is free, and you
-can read the word back to learn the outcome.
+performed, and no response returns for it. The core side holds its answer
+(status and read data) unchanged through its own reset, so a read or write
+whose acknowledgement the ring side sees around the time ``rst_n`` falls
+completes with the core's answer or with "core in reset". In both cases the
+order is free, and you can read the word back to learn the outcome.
 
 Header bus
 ----------

@@ -172,7 +172,8 @@ register stage, and all eight banks run the same pipe.
    * - B2
      - 4
      - Profile and window clock lookup, rate and burst decoded, the SRAM
-       word's window rolled or cleared, stamp-ahead check
+       word's count limited to the window range and its window rolled or
+       cleared, stamp-ahead check
    * - B3
      - 5
      - Refill of the SRAM word (rate mantissa times ticks, shifted by the
@@ -214,8 +215,14 @@ in B1. The check covers refresh groups as well as queued ones.
 
 The older group writes the SRAM in W, six cycles after its B0. A younger group
 at distance 7 or more reads the new word. One at distance 2 to 6 reads a stale
-word (distance 6 reads in the cycle of the write) and takes the result from the
-history instead. The history has five slots and shifts every cycle, with
+word and takes the result from the history instead. Distance 6 reads on the
+edge that writes the word, and the macro defines no read data then. Such a
+group is always forwarded, so of its read it still uses only the profile
+number in B2. The bank compares the read and write addresses at the SRAM
+and, on a match, registers the written word's profile number, which replaces
+that field of the read data in B1. Back-to-back groups to one meter meet this
+case every third group, and a bubble there would break the update every
+second cycle. The history has five slots and shifts every cycle, with
 bubbles entering as invalid slots, so each slot holds the result of one fixed
 distance from 2 to 6. B3 compares the group's address with the slots one cycle
 early, and L1 takes the youngest match. A history that advanced only with
@@ -369,6 +376,14 @@ most 16,383 bytes, so the current count stays at most 1,048,574 and always fits
 the 20-bit previous field after a roll. The write port checks these limits,
 and the ring access refuses a write outside them with "bad value".
 
+The range check covers the profile, not the words already stored. A token
+count of -12,000 read as a window count would be 1,036,576 in its low 20 bits
+and refuse every request of the next window. In window mode B2 therefore reads
+the stored count as a signed number limited to 0 to 1,048,575, before the roll.
+A forwarded word needs no limit, because a profile write drains the pipes and
+the history first. The interface asks you to rewrite a profile's meter words
+after its mode changes, since a stamp is also read in the other unit.
+
 Register ring
 -------------
 
@@ -417,15 +432,21 @@ groups.
 
 The resets act on the handshake as follows:
 
-* A core reset while the node waits ends the access at once with status "core
-  in reset" and data 0. The node remembers this until the response has left.
-* After a core reset the core side answers a request level that is still high
-  with "core in reset" and performs nothing, until it has seen the level low.
-* A ring reset masks the request level on the core side at once, through its
-  asynchronous copy in the core domain. If the core side is performing
-  an access at that time, it finishes the access but never acknowledges it,
-  so a request that the ring raises after its reset is always answered with its
-  own result.
+* A core reset while the node waits ends the access with status "core in
+  reset" and data 0 as soon as the node sees the reset. The node remembers
+  this until the response has left.
+* The core side holds its status and read data through its own reset and
+  raises the acknowledge one cycle after them. A reset that strikes the edge
+  of an answer therefore never shows an acknowledge beside the previous
+  answer.
+* After a core reset the core side acknowledges a request level that is still
+  high without performing it or loading a new answer, until it has seen the
+  level low. The node sees the reset no later than that acknowledge and
+  answers "core in reset" itself.
+* A ring reset masks the request level on the core side once the core side
+  sees it. If the core side is performing an access at that time, it finishes
+  the access but never acknowledges it, so a request that the ring raises
+  after its reset is always answered with its own result.
 
 Clocks, resets and crossings
 ----------------------------
@@ -458,15 +479,26 @@ through one of the crossings below.
      - Held from the edge that raises the acknowledge until the request
        falls, read after the synchronized level
    * - ``rst_n``, ``ring_rst_n``
-     - into both domains
-     - ``mtr_reset_sync`` in each domain
+     - into own domain
+     - ``mtr_reset_sync``
+   * - ``rst_n``
+     - into the ring domain
+     - ``mtr_reset_sync``, then ``mtr_sync``
+   * - ``ring_rst_n``
+     - into the core domain
+     - ``mtr_reset_sync``, then ``mtr_sync``
 
 Each reset acts on one domain and can be asserted alone. It is synchronized
-into that domain and into the other one. The synchronized copies assert
-asynchronously and release after two clean edges of the receiving clock. The
-ring reset's copy in the core domain takes priority over the request level, and
-the core reset's copy in the ring domain ends a waiting access, so even a short
-reset pulse is seen on both sides.
+into that domain and into the other one. The copies from ``mtr_reset_sync``
+assert asynchronously and release after two clean edges of the receiving
+clock, so even a short reset pulse is caught. The copy in the other domain
+then passes two ordinary flops of that domain's clock before any logic reads
+it. That domain keeps running, and an asynchronous edge read by several of its
+registers could be seen by some at one edge and by the rest at the next, for
+example a ring node that returns to idle while its response register misses
+the reset. The ring reset's copy in the core domain takes priority over the
+request level, and the core reset's copy in the ring domain ends a waiting
+access.
 
 All other registers use a synchronous reset from the synchronized copy,
 because the ASAP7 scan flops have no asynchronous reset. The outputs behind a

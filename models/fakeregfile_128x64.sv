@@ -14,9 +14,13 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // Read port, old word on a same-edge write
+  // Read port
+  // The macro defines no read data when a write to the same address shares the edge. The model returns the old
+  // word inverted then, so that any use of such a read shows up in simulation.
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && (raddr_in == waddr_in)) begin
+      rdata_out <= ~memory[raddr_in];
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
   end

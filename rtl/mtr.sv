@@ -56,6 +56,8 @@ module mtr import mtr_pkg::*; #(
   logic ring_reset;
   logic core_reset_in_ring;
   logic ring_reset_in_core;
+  logic core_reset_seen_in_ring;
+  logic ring_reset_seen_in_core;
 
   logic running_next;
   logic core_running;
@@ -148,6 +150,21 @@ module mtr import mtr_pkg::*; #(
     .clk(clk),
     .reset_in_n(ring_rst_n),
     .reset_out(ring_reset_in_core)
+  );
+
+  // Other domain's reset
+  // The copies above assert asynchronously, so that a short pulse is caught. Two more flops of the receiving
+  // clock let every running register of that domain see the reset at the same edge.
+  mtr_sync u_core_reset_in_ring_sync (
+    .clk(ring_clk),
+    .data_in(core_reset_in_ring),
+    .data_out(core_reset_seen_in_ring)
+  );
+
+  mtr_sync u_ring_reset_in_core_sync (
+    .clk(clk),
+    .data_in(ring_reset_in_core),
+    .data_out(ring_reset_seen_in_core)
   );
 
   // Handshake levels
@@ -337,7 +354,7 @@ module mtr import mtr_pkg::*; #(
   mtr_ring_node u_ring_node (
     .ring_clk(ring_clk),
     .ring_reset(ring_reset),
-    .core_reset(core_reset_in_ring),
+    .core_reset(core_reset_seen_in_ring),
     .core_running(core_running_in_ring),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -358,7 +375,7 @@ module mtr import mtr_pkg::*; #(
   ) u_ring_access (
     .clk(clk),
     .rst(core_reset),
-    .ring_reset(ring_reset_in_core),
+    .ring_reset(ring_reset_seen_in_core),
     .tick(tick),
     .tick_advance(tick_advance),
     .access_request(ring_request_in_core),

@@ -226,6 +226,33 @@ module mtr_bank import mtr_pkg::*; #(
 
   assign ring_read_data = read_data;
 
+  // Profile of a same-edge read
+  // The macro defines no read data when a write to the same word shares the edge. The reading group is then at
+  // distance 6 from the writing one and is always forwarded from the history, so of its read it uses only the
+  // profile number, which is taken from the word being written.
+  logic collision;
+  logic [3:0] collision_profile;
+  logic [WORD_BITS-1:0] update_read_data;
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      collision <= write_enable && (write_addr == read_addr);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable && write_enable && (write_addr == read_addr)) begin
+      collision_profile <= write_data[WORD_PROFILE_LSB +: 4];
+    end
+  end
+
+  always_comb begin
+    update_read_data = read_data;
+    if (collision) begin
+      update_read_data[WORD_PROFILE_LSB +: 4] = collision_profile;
+    end
+  end
+
   // B2 to W stages
 
   mtr_meter_update u_update (
@@ -234,7 +261,7 @@ module mtr_bank import mtr_pkg::*; #(
     .tick(tick),
     .b1_valid(b1_valid),
     .b1_group(b1_group),
-    .read_data(read_data),
+    .read_data(update_read_data),
     .profile_index(profile_index),
     .profile(profile),
     .window_clock(window_clock),

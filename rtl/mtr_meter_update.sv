@@ -112,6 +112,7 @@ module mtr_meter_update import mtr_pkg::*; (
   logic b2_window_ahead;
   logic b2_window_same;
   logic b2_window_next;
+  logic [CURRENT_BITS-1:0] b2_current;
   logic [CURRENT_BITS-1:0] b2_rolled_current;
   logic [CURRENT_BITS-1:0] b2_rolled_previous;
   logic [COUNT_BITS-1:0] b2_read_level;
@@ -137,6 +138,18 @@ module mtr_meter_update import mtr_pkg::*; (
   assign b2_ahead = profile.mode ? b2_window_ahead : b2_stamp_delta[TICK_BITS-1];
   assign b2_refill_ticks = b2_stamp_delta[TICK_BITS-1] ? '0 : b2_stamp_delta[TICK_BITS-2:0];
 
+  // Limit the count to the window range, because a word written in token-bucket mode or by the ring can hold a
+  // negative or larger count
+  always_comb begin
+    if (b2_count[COUNT_BITS-1]) begin
+      b2_current = '0;
+    end else if (|b2_count[COUNT_BITS-2:CURRENT_BITS]) begin
+      b2_current = '1;
+    end else begin
+      b2_current = b2_count[CURRENT_BITS-1:0];
+    end
+  end
+
   // Roll the stored window; only a stamp one window ahead stands
   assign b2_window_ahead = &b2_window_delta;
   assign b2_window_same = b2_window_delta == '0;
@@ -144,11 +157,11 @@ module mtr_meter_update import mtr_pkg::*; (
 
   always_comb begin
     if (b2_window_same || b2_window_ahead) begin
-      b2_rolled_current = b2_count[CURRENT_BITS-1:0];
+      b2_rolled_current = b2_current;
       b2_rolled_previous = b2_previous;
     end else if (b2_window_next) begin
       b2_rolled_current = '0;
-      b2_rolled_previous = b2_count[CURRENT_BITS-1:0];
+      b2_rolled_previous = b2_current;
     end else begin
       b2_rolled_current = '0;
       b2_rolled_previous = '0;

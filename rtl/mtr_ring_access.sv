@@ -61,6 +61,10 @@ module mtr_ring_access import mtr_pkg::*; #(
   logic performing;
   logic finish;
   logic [TICK_BITS-1:0] write_tick;
+  logic acknowledge;
+  logic answer_load;
+  logic [1:0] answer_status;
+  logic [WORD_BITS-1:0] answer_data;
 
   // The ring reset takes priority over the request level
   assign request_live = access_request & ~ring_reset;
@@ -101,6 +105,65 @@ module mtr_ring_access import mtr_pkg::*; #(
   // Report the tick from which the new window phase counts
   assign write_tick = tick + {{(TICK_BITS - 1){1'b0}}, tick_advance};
 
+  // Choose the answer of a finishing access
+  always_comb begin
+    answer_load = 1'b0;
+    answer_status = STATUS_OK;
+    answer_data = '0;
+    case (state)
+      IDLE: begin
+        if (request_live && !stale && !access_space && access_index > 10'd15) begin
+          answer_load = 1'b1;
+          answer_status = STATUS_BAD;
+        end
+      end
+
+      PROFILE: begin
+        if (!write) begin
+          answer_load = 1'b1;
+          answer_data = {{(WORD_BITS - PROFILE_BITS){1'b0}}, profile_read_data};
+        end else if (!profile_write_valid) begin
+          answer_load = 1'b1;
+          answer_status = STATUS_BAD;
+        end
+      end
+
+      WRITE: begin
+        answer_load = write_ready;
+        answer_data = {{(WORD_BITS - TICK_BITS){1'b0}}, write_tick};
+      end
+
+      METER: begin
+        answer_load = meter_done;
+        answer_data = write ? '0 : bank_read_data[bank];
+      end
+
+      default: begin
+        answer_load = 1'b0;
+      end
+    endcase
+  end
+
+  // Keep the answer through a core reset, because the ring side may be sampling it behind its synchronized
+  // acknowledge. A stale request gets no new answer, since the ring side sees the reset no later than the
+  // acknowledge and then answers "core in reset" itself.
+  always_ff @(posedge clk) begin
+    if (answer_load && !rst) begin
+      access_status <= answer_status;
+      access_read_data <= answer_data;
+    end
+  end
+
+  // Raise the acknowledge a cycle after the answer, so that a reset that strikes the answer's edge can never
+  // show an acknowledge with the previous answer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_acknowledge <= 1'b0;
+    end else begin
+      access_acknowledge <= acknowledge;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -109,9 +172,7 @@ module mtr_ring_access import mtr_pkg::*; #(
       freeze <= 1'b0;
       hold <= 1'b0;
       bank_request <= '0;
-      access_acknowledge <= 1'b0;
-      access_status <= STATUS_CORE_RESET;
-      access_read_data <= '0;
+      acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -120,14 +181,10 @@ module mtr_ring_access import mtr_pkg::*; #(
             stale <= 1'b0;
           end else if (stale) begin
             // A request level still high after a core reset is answered, not performed
-            access_status <= STATUS_CORE_RESET;
-            access_read_data <= '0;
-            access_acknowledge <= 1'b1;
+            acknowledge <= 1'b1;
             state <= ACKNOWLEDGE;
           end else if (!access_space && access_index > 10'd15) begin
-            access_status <= STATUS_BAD;
-            access_read_data <= '0;
-            access_acknowledge <= 1'b1;
+            acknowledge <= 1'b1;
             state <= ACKNOWLEDGE;
           end else if (!access_space) begin
             state <= PROFILE;
@@ -140,14 +197,10 @@ module mtr_ring_access import mtr_pkg::*; #(
         // Read at once, refuse a bad write, or stop requests for a good one
         PROFILE: begin
           if (!write) begin
-            access_status <= STATUS_OK;
-            access_read_data <= {{(WORD_BITS - PROFILE_BITS){1'b0}}, profile_read_data};
-            access_acknowledge <= request_live;
+            acknowledge <= request_live;
             state <= request_live ? ACKNOWLEDGE : IDLE;
           end else if (!profile_write_valid) begin
-            access_status <= STATUS_BAD;
-            access_read_data <= '0;
-            access_acknowledge <= request_live;
+            acknowledge <= request_live;
             state <= request_live ? ACKNOWLEDGE : IDLE;
           end else begin
             freeze <= 1'b1;
@@ -171,23 +224,19 @@ module mtr_ring_access import mtr_pkg::*; #(
           if (write_ready) begin
             freeze <= 1'b0;
             hold <= 1'b0;
-            access_status <= STATUS_OK;
-            access_read_data <= {{(WORD_BITS - TICK_BITS){1'b0}}, write_tick};
           end
         end
 
         METER: begin
           if (meter_done) begin
             bank_request <= '0;
-            access_status <= STATUS_OK;
-            access_read_data <= write ? '0 : bank_read_data[bank];
           end
         end
 
         ACKNOWLEDGE: begin
           if (!request_live) begin
             stale <= 1'b0;
-            access_acknowledge <= 1'b0;
+            acknowledge <= 1'b0;
             state <= IDLE;
           end
         end
@@ -202,7 +251,7 @@ module mtr_ring_access import mtr_pkg::*; #(
         if (abandoned || !request_live) begin
           state <= IDLE;
         end else begin
-          access_acknowledge <= 1'b1;
+          acknowledge <= 1'b1;
           state <= ACKNOWLEDGE;
         end
       end else if (performing && !request_live) begin

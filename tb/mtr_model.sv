@@ -7,6 +7,7 @@ package mtr_model_pkg;
   localparam int METERS = 1024;
   localparam int WINDOW_LIMIT_MAX = 1032192;
   localparam int WINDOW_TICKS_MAX = 32768;
+  localparam int WINDOW_COUNT_MAX = 1048575;
   localparam int JOURNAL_DEPTH = 512;
 
   // One applied request, kept for ring reads that race with traffic
@@ -80,6 +81,17 @@ package mtr_model_pkg;
       return value;
     endfunction
 
+    // Current window count of a stored word, which token-bucket mode or the ring may have left out of range
+    static function longint window_current(bit [63:0] value);
+      longint count;
+      count = longint'(signed'(value[23:0]));
+      if (count < 0)
+        return 0;
+      if (count > WINDOW_COUNT_MAX)
+        return WINDOW_COUNT_MAX;
+      return count;
+    endfunction
+
     function bit window_mode(int profile_number);
       return profile[profile_number][24];
     endfunction
@@ -147,7 +159,7 @@ package mtr_model_pkg;
         // Roll the window
         delta = window_number[profile_number] - stamp;
         new_stamp = window_number[profile_number];
-        current = longint'(value[19:0]);
+        current = window_current(value);
         previous = longint'(value[59:40]);
         if (delta == 1) begin
           previous = current;
@@ -292,19 +304,21 @@ package mtr_model_pkg;
           refilled = second_value(settings);
         return seen[23:0] == refilled[23:0];
       end else begin
+        bit [19:0] current;
         bit [19:0] previous;
 
         // Window refreshed at a later window number
         if (seen[23:20] != 0)
           return 1'b0;
+        current = 20'(window_current(expected));
         reach = window_number[profile_number] - stamp;
         if (reach == 16'hFFFF)
-          return step == 0 && seen[59:0] == {expected[59:24], 4'b0, expected[19:0]};
+          return step == 0 && seen[59:0] == {expected[59:24], 4'b0, current};
         if (step == 0)
-          return seen[59:0] == {expected[59:24], 4'b0, expected[19:0]};
+          return seen[59:0] == {expected[59:24], 4'b0, current};
         if (step > reach)
           return 1'b0;
-        previous = step == 1 ? expected[19:0] : 20'd0;
+        previous = step == 1 ? current : 20'd0;
         return seen[59:40] == previous && seen[19:0] == 0;
       end
     endfunction

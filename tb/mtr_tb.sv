@@ -22,6 +22,11 @@ module mtr_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int TICK_CYCLES = 64;
 
+  // Requests on a profile being written are held back from the first reqP_ready-low cycle after the node
+  // takes the write until this many cycles after the take. The ports do not show which gap holds the write,
+  // so beats in that span could fall on either side of it.
+  localparam int PROFILE_HOLD_CYCLES = 12;
+
   typedef struct {
     bit [4:0] seq;
     bit conform;
@@ -207,6 +212,21 @@ module mtr_tb;
   bit [63:0] ring_pending_data;
   bit [63:0] ring_candidates [$];
   bit ring_pending_core_reset;
+  bit ring_pending_reset_only;
+  bit ring_edge_core_down;
+  realtime ring_rise_time;
+  bit either_valid;
+  bit either_space;
+  int either_index;
+  bit [63:0] either_data;
+  bit either_seen;
+  int profile_hold;
+  longint profile_hold_until;
+  longint profile_take_edge;
+  longint profile_applied_edge;
+  bit watch_meter [METERS];
+  bit watch_conform [$];
+  longint watch_edges [$];
   bit profile_write_waiting;
   bit profile_write_applied;
   int unsigned profile_applied_tick;
@@ -467,6 +487,14 @@ module mtr_tb;
       else
         offer = generate_beat();
     end
+    if (profile_hold >= 0) begin
+      if (core_edge > profile_hold_until)
+        profile_hold = -1;
+      else
+        for (int p = 0; p < 4; p++)
+          if (model.word[offer.index[p]][63:60] == profile_hold)
+            offer.valid[p] = 1'b0;
+    end
     drive_beat(offer);
     if (ready && offer.valid != 0)
       accept_beat();
@@ -495,6 +523,10 @@ module mtr_tb;
           $display("accept edge %0d tick %0d port %0d meter %0d length %0d conform %0d word %h", core_edge,
                    current_tick(), p, entry.index, offer.length[p], entry.conform, model.word[entry.index]);
         expected[p].push_back(entry);
+        if (watch_meter[entry.index]) begin
+          watch_conform.push_back(entry.conform);
+          watch_edges.push_back(core_edge);
+        end
         outstanding_meter[entry.index]++;
         accepted_total++;
         if (ring_node_busy && ring_pending.kind == KIND_READ && ring_pending.space && ring_pending.index == entry.index)
@@ -613,6 +645,7 @@ module mtr_tb;
     profile_write_waiting = 1'b0;
     profile_freeze_open = 1'b0;
     profile_unknown_tick = -1;
+    profile_hold = -1;
     hdr_stage_valid[0] = 1'b0;
     hdr_stage_valid[1] = 1'b0;
     hdr_stage_known[0] = 1'b0;
@@ -637,10 +670,12 @@ module mtr_tb;
   endtask
 
   // How the ring node sees the core at a ring edge. The first three ring edges after reqP_ready first
-  // rises may still see the core in reset.
+  // rises may still see the core in reset, and the first two after rst_n falls may still see it running.
   function automatic int core_view(realtime now);
+    if (core_resets > 0 && now - core_down_time <= 2 * RING_PERIOD_NS + 0.05)
+      return VIEW_UNSURE;
     if (rst_n !== 1'b1)
-      return (now - core_down_time < 0.05) ? VIEW_UNSURE : VIEW_DOWN;
+      return VIEW_DOWN;
     if (!core_ready)
       return req_ready[0] === 1'b1 ? VIEW_UNSURE : VIEW_DOWN;
     if (now <= core_up_time + 3 * RING_PERIOD_NS)
@@ -666,6 +701,8 @@ module mtr_tb;
     ring_reset_pulse = 1'b0;
     ring_edge_in_reset = ring_rst_n !== 1'b1 || ring_release_edges <= 2;
     ring_edge_view = core_view($realtime);
+    ring_edge_core_down = rst_n !== 1'b1 || (!core_ready && req_ready[0] !== 1'b1);
+    ring_rise_time = $realtime;
     ring_edges++;
   end
 
@@ -734,6 +771,9 @@ module mtr_tb;
     profile_write_waiting = 1'b0;
     profile_write_applied = 1'b1;
     profile_freeze_open = 1'b1;
+    profile_applied_edge = core_edge;
+    profile_hold = index;
+    profile_hold_until = profile_take_edge + PROFILE_HOLD_CYCLES;
   endfunction
 
   function automatic void ring_take(flit_t request, int id);
@@ -747,9 +787,15 @@ module mtr_tb;
     ring_candidates.delete();
     profile_write_waiting = 1'b0;
     profile_write_applied = 1'b0;
-    if (request.kind == KIND_WRITE && !request.space) begin
+    ring_pending_reset_only = ring_edge_core_down;
+    if (ring_edge_core_down) begin
+      // Taken just after rst_n fell, so only "core in reset" can come back
+      ring_pending_core_reset = 1'b1;
+      ring_pending_status = STATUS_CORE_RESET;
+    end else if (request.kind == KIND_WRITE && !request.space) begin
       ring_pending_status = mtr_model::write_status(request.space, request.index, request.data);
       profile_write_waiting = ring_pending_status == STATUS_OK;
+      profile_take_edge = core_edge;
     end else if (request.kind == KIND_WRITE) begin
       ring_pending_status = model.ring_write(request.space, request.index, request.data);
     end else if (!request.space) begin
@@ -766,6 +812,8 @@ module mtr_tb;
         || seen.index != ring_pending.index)
       fail($sformatf("ring response does not match the access in progress: seen %s, request %s",
                      flit_text(seen), flit_text(ring_pending)));
+    if (ring_pending_reset_only && seen.status != STATUS_CORE_RESET)
+      fail($sformatf("access taken after rst_n fell answered with status %0d: %s", seen.status, flit_text(seen)));
     if (ring_pending_core_reset && seen.status == STATUS_CORE_RESET) begin
       // Completed by the core reset, data not specified
     end else begin
@@ -790,7 +838,9 @@ module mtr_tb;
       end
       if (ring_pending.kind == KIND_READ && seen.status == STATUS_OK) begin
         if (!ring_pending.space) begin
-          if (seen.data != ring_pending_data)
+          if (either_valid && !either_space && either_index == ring_pending.index && seen.data == either_data)
+            either_seen = 1'b1;
+          else if (seen.data != ring_pending_data)
             fail($sformatf("ring read of profile %0d: expected %h, seen %h", ring_pending.index,
                            ring_pending_data, seen.data));
         end else begin
@@ -798,6 +848,11 @@ module mtr_tb;
           foreach (ring_candidates[i])
             if (model.read_matches(ring_candidates[i], seen.data))
               matched = 1'b1;
+          if (!matched && either_valid && either_space && either_index == ring_pending.index
+              && model.read_matches(either_data, seen.data)) begin
+            matched = 1'b1;
+            either_seen = 1'b1;
+          end
           if (!matched)
             fail($sformatf("ring read of meter %0d at edge %0d: seen %h, expected %h (or one of %0d states)",
                            ring_pending.index, core_edge, seen.data,
@@ -814,6 +869,7 @@ module mtr_tb;
   function automatic void ring_drop_pending();
     if (ring_node_busy) begin
       ring_node_busy = 1'b0;
+      profile_write_waiting = 1'b0;
       profile_freeze_open = 1'b0;
       profile_unknown_tick = -1;
       ring_deliver(ring_pending_id, 1'b1, 1'b0, 2'd0, '0);
@@ -1084,6 +1140,7 @@ module mtr_tb;
              ring_accesses, ring_in_place, ring_passed, headers_checked);
     $display("summary: reqP_ready low in %0d cycles (%0d falls), at most %0d requests in flight on one port, %0d core resets",
              ready_low_cycles, ready_falls, max_in_flight, core_resets);
+    report_probes(1'b1);
     bench_done = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -1515,7 +1572,7 @@ module mtr_tb;
     set_profile(3, token(1, 0, 255, 15));
     set_meter(8, fresh_word(1, 0, 0));
     set_meter(17, mtr_model::make_word(1, 0, int'(model.tick) - 1, -8388608));
-    set_meter(26, mtr_model::make_word(1, 0, int'(model.tick) - 32766, -8388608));
+    set_meter(26, mtr_model::make_word(1, 0, int'(model.tick) - 32600, -8388608));
     set_meter(35, mtr_model::make_word(2, 0, int'(model.tick) - 5, 100));
     set_meter(44, mtr_model::make_word(3, 0, int'(model.tick) - 1000, -500));
     for (int k = 0; k < 40; k++) begin
@@ -1677,8 +1734,10 @@ module mtr_tb;
     assert_core_reset();
     for (int i = 0; i < 3; i++) begin
       ring_access(KIND_READ, 1'b1, 5, '0, result);
-      if (!result.in_place || result.status != STATUS_CORE_RESET)
+      if (result.lost || result.status != STATUS_CORE_RESET)
         fail("ring read during core reset not answered core in reset");
+      if (i == 0)
+        $display("first ring read after rst_n fell: %s", result.in_place ? "answered in place" : "taken, then answered");
       ring_access(KIND_WRITE, 1'b0, 1, 64'h1234, result);
       if (!result.in_place || result.status != STATUS_CORE_RESET)
         fail("ring write during core reset not answered core in reset");
@@ -1970,6 +2029,547 @@ module mtr_tb;
     read_profile(0);
   endtask
 
+  task automatic test_collision();
+    int hot [PROFILES];
+    int partner [PROFILES];
+    int far [PROFILES];
+    beat_t beat;
+    int meter;
+
+    phase("sixteen profiles of their own rates and limits, token buckets on even numbers, windows on odd");
+    for (int p = 0; p < PROFILES; p++) begin
+      if (p % 2 == 0)
+        set_profile(p, token(40 + 12 * p, 4, 16 + 3 * p, 10));
+      else
+        set_profile(p, window(64 + 11 * p, 8, 1 + p % 4, 0));
+    end
+    for (int p = 0; p < PROFILES; p++) begin
+      hot[p] = p % 8 + 8 * (3 * p + 1);
+      partner[p] = p % 8 + 8 * (3 * p + 2);
+      far[p] = (p + 3) % 8 + 8 * (100 + p);
+      set_meter(hot[p], fresh_word(p, 0, 0));
+      set_meter(partner[p], fresh_word((p + 5) % PROFILES, 0, 0));
+      set_meter(far[p], fresh_word((p + 9) % PROFILES, 0, 0));
+    end
+    hdr_rate = 30;
+
+    for (int round = 0; round < 2; round++) begin
+      length_mode = round == 0 ? LENGTH_MIXED : LENGTH_SMALL;
+      phase($sformatf("one meter per profile hammered back to back, %s lengths", round == 0 ? "mixed" : "small"));
+      for (int p = 0; p < PROFILES; p++) begin
+        meter = hot[p];
+
+        // Hammer on port 0 every beat
+        for (int k = 0; k < 20; k++) begin
+          beat = empty_beat();
+          beat_add(beat, 0, meter, random_length() % 1600);
+          script.push_back(beat);
+        end
+
+        // Hammer on all four ports every beat
+        for (int k = 0; k < 12; k++) begin
+          beat = empty_beat();
+          for (int q = 0; q < 4; q++)
+            beat_add(beat, q, meter, random_length() % 1600);
+          script.push_back(beat);
+        end
+
+        // Share the bank with a second meter of another profile
+        for (int k = 0; k < 12; k++) begin
+          beat = empty_beat();
+          beat_add(beat, 0, meter, random_length() % 1600);
+          beat_add(beat, 1, meter, random_length() % 1600);
+          beat_add(beat, 2, partner[p], random_length() % 1600);
+          beat_add(beat, 3, k % 2 == 0 ? meter : partner[p], random_length() % 1600);
+          script.push_back(beat);
+        end
+
+        // Hit it every second beat, then every third, with other banks between
+        for (int k = 0; k < 24; k++) begin
+          beat = empty_beat();
+          if (k % 2 == 0)
+            beat_add(beat, k % 4, meter, random_length() % 1600);
+          else
+            beat_add(beat, k % 4, far[p], random_length() % 1600);
+          script.push_back(beat);
+        end
+        for (int k = 0; k < 30; k++) begin
+          beat = empty_beat();
+          if (k % 3 == 0) begin
+            beat_add(beat, (k / 3) % 4, meter, random_length() % 1600);
+            beat_add(beat, (k / 3 + 2) % 4, far[(p + 1) % PROFILES], random_length() % 1600);
+          end else begin
+            beat_add(beat, k % 4, far[(p + 1) % PROFILES], random_length() % 1600);
+          end
+          script.push_back(beat);
+        end
+        while (script.size() > 0)
+          @(cycle_done);
+      end
+      drain();
+    end
+
+    phase("read back the hammered meters");
+    for (int p = 0; p < PROFILES; p++)
+      read_meter(hot[p]);
+  endtask
+
+  // Drop rst_n at once, wherever the clock edges are
+  task automatic drop_core_reset();
+    rst_n = 1'b0;
+    note_core_reset();
+    #0.01;
+    if (req_ready !== 4'b0 || rsp_valid !== 4'b0 || hdr_out_valid !== 1'b0)
+      fail("reqP_ready, rspP_valid or hdr_out_valid still high just after rst_n fell");
+  endtask
+
+  // Wait for the node to take a request, then return the time of the edge that took it
+  task automatic wait_taken(int id, output realtime taken);
+    while (!(ring_node_busy && ring_pending_id == id))
+      @(ring_event);
+    taken = ring_rise_time;
+  endtask
+
+  task automatic test_reset_cross();
+    ring_result_t result;
+    string kind_name [4] = '{"meter read", "meter write", "profile read", "profile write"};
+    int outcome_ok [4];
+    int outcome_reset [4];
+    int outcome_lost [4];
+    int performed [4];
+    int late;
+    int settled;
+    int id;
+    int meter;
+    realtime taken;
+    realtime fall;
+    bit [63:0] marker;
+    bit [63:0] old_word;
+    bit [24:0] old_profile;
+    bit [24:0] new_profile;
+
+    phase("rst_n falls while a ring access waits for the core, 0.25 ns steps from the edge that took it");
+    for (int kind = 0; kind < 4; kind++) begin
+      outcome_ok[kind] = 0;
+      outcome_reset[kind] = 0;
+      late = 0;
+      settled = 0;
+      for (int step = 0; step < 400 && late < 8 && settled < 24; step++) begin
+        meter = kind + 8 * (20 + step % 64);
+        marker = mtr_model::make_word(1, 4000 + step, int'(model.tick), 7000 + step);
+        set_profile(1, token(20 + step % 200, 2, 100 + step % 100, 6));
+        if (kind == 0)
+          set_meter(meter, marker);
+        case (kind)
+          0: id = ring_send(KIND_READ, 6'd0, 1'b1, meter, '0);
+          1: id = ring_send(KIND_WRITE, 6'd0, 1'b1, meter, marker);
+          2: id = ring_send(KIND_READ, 6'd0, 1'b0, 1, '0);
+          default: id = ring_send(KIND_WRITE, 6'd0, 1'b0, 2, {39'b0, window(100 + step % 100, 4, 1 + step % 7, 0)});
+        endcase
+        wait_taken(id, taken);
+        fall = taken + RING_PERIOD_NS / 2.0 + 0.1 + 0.25 * step;
+        #(fall - $realtime);
+        if (!ring_node_busy || ring_pending_id != id) begin
+          // Stop once the answers keep arriving before the fall
+          late++;
+          ring_wait(id, result);
+          continue;
+        end
+        late = 0;
+        drop_core_reset();
+        wait_cycles(2 + step % 3);
+        release_core_reset();
+        ring_wait(id, result);
+        if (result.lost)
+          fail($sformatf("%s lost when rst_n fell %0.2f ns after the take", kind_name[kind], fall - taken));
+        if (result.status == STATUS_OK) begin
+          outcome_ok[kind]++;
+          settled++;
+        end else begin
+          outcome_reset[kind]++;
+          settled = 0;
+        end
+        if (verbose)
+          $display("%s, rst_n fell %0.2f ns after the take: status %0d", kind_name[kind], fall - taken, result.status);
+        while (!core_ready)
+          @(cycle_done);
+      end
+      $display("%s: %0d completed ok, %0d with core in reset", kind_name[kind], outcome_ok[kind], outcome_reset[kind]);
+      if (outcome_reset[kind] == 0 || outcome_ok[kind] == 0)
+        fail($sformatf("the sweep of the %s did not cross from core in reset to ok", kind_name[kind]));
+    end
+
+    phase("ring_rst_n falls while the core side performs an access, 0.25 ns steps, traffic running");
+    set_profile(0, token(150, 0, 250, 4));
+    set_profile(1, token(200, 4, 250, 6));
+    set_profile(2, window(188, 4, 4, 0));
+    set_profile(15, token(7, 1, 9, 2));
+    for (int i = 0; i < 4; i++) begin
+      meter_blocked[900 + i] = 1'b1;
+      set_meter(900 + i, fresh_word(1 + i % 2, 0, 0));
+    end
+    for (int i = 0; i < 16; i++)
+      set_meter(5 + 64 * i, fresh_word(1 + i % 2, 0, 0));
+    hdr_rate = 30;
+    length_mode = LENGTH_MIXED;
+    traffic_load = 50;
+    traffic_mode = TRAFFIC_UNIFORM;
+    for (int kind = 0; kind < 4; kind++) begin
+      outcome_lost[kind] = 0;
+      performed[kind] = 0;
+      outcome_ok[kind] = 0;
+      outcome_reset[kind] = 0;
+      late = 0;
+      for (int step = 0; step < 400 && late < 8; step++) begin
+        new_profile = token(7 + step % 100, 1, 9 + step % 50, 2);
+        case (kind)
+          0: id = ring_send(KIND_READ, 6'd0, 1'b1, 900, '0);
+          1: begin
+            // Either word may be left, so the read-back decides
+            old_word = model.word[901];
+            either_valid = 1'b1;
+            either_space = 1'b1;
+            either_index = 901;
+            either_data = old_word;
+            id = ring_send(KIND_WRITE, 6'd0, 1'b1, 901,
+                           mtr_model::make_word(old_word[63:60] == 1 ? 2 : 1, step, int'(model.tick), 100 * step));
+          end
+          2: id = ring_send(KIND_READ, 6'd0, 1'b0, 15, '0);
+          default: begin
+            old_profile = model.profile[15];
+            either_valid = 1'b1;
+            either_space = 1'b0;
+            either_index = 15;
+            either_data = {39'b0, new_profile};
+            id = ring_send(KIND_WRITE, 6'd0, 1'b0, 15, {39'b0, new_profile});
+          end
+        endcase
+        wait_taken(id, taken);
+        fall = taken + RING_PERIOD_NS / 2.0 + 0.1 + 0.25 * step;
+        #(fall - $realtime);
+        if (!ring_node_busy || ring_pending_id != id) begin
+          late++;
+          ring_wait(id, result);
+        end else begin
+          late = 0;
+          ring_rst_n = 1'b0;
+          #0.01;
+          if (ring_out_valid !== 1'b0)
+            fail("ring_out_valid still high just after ring_rst_n fell");
+          #(step % 2 == 0 ? 0.8 : 7.3);
+          ring_rst_n = 1'b1;
+          ring_wait(id, result);
+        end
+        if (result.lost)
+          outcome_lost[kind]++;
+        else if (result.status == STATUS_OK)
+          outcome_ok[kind]++;
+        else
+          fail($sformatf("%s answered with status %0d around a ring reset", kind_name[kind], result.status));
+
+        // Check that the next request gets its own result, then learn what the write left
+        while (ring_release_edges < 3)
+          @(ring_event);
+        read_meter(902 + step % 2);
+        if (kind == 1) begin
+          either_seen = 1'b0;
+          read_meter(901);
+          if (either_seen)
+            model.word[901] = old_word;
+          else
+            performed[kind]++;
+        end else if (kind == 3) begin
+          // The model may have placed the write in a ready-low gap before the node lost it
+          model.profile[15] = old_profile;
+          either_seen = 1'b0;
+          read_profile(15);
+          if (either_seen) begin
+            model.profile[15] = new_profile;
+            performed[kind]++;
+          end
+        end
+        either_valid = 1'b0;
+      end
+      $display("%s: %0d lost in a ring reset, %0d completed before it", kind_name[kind], outcome_lost[kind],
+               outcome_ok[kind]);
+      if (kind % 2 == 1)
+        $display("%s: %0d of %0d performed, as the read-back shows", kind_name[kind], performed[kind],
+                 outcome_lost[kind] + outcome_ok[kind]);
+      if (outcome_lost[kind] == 0)
+        fail($sformatf("no %s was lost in a ring reset", kind_name[kind]));
+    end
+
+    phase("ring and meters after the ring resets");
+    for (int i = 0; i < 4; i++)
+      meter_blocked[900 + i] = 1'b0;
+    read_profile(1);
+    read_profile(15);
+    for (int i = 0; i < 4; i++)
+      read_meter(900 + i);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_profile_drain();
+    int meter_a;
+    int meter_b;
+    int filler [16];
+    int id;
+    int between;
+    bit [24:0] old_value;
+    bit [24:0] new_value;
+    beat_t beat;
+    ring_result_t result;
+
+    phase("profile 5 on a bank-0 and a bank-1 meter, bank 1 kept full by filler meters, rewritten as a window of limit 0");
+    meter_a = 8 * 20;
+    meter_b = 1 + 8 * 21;
+    old_value = token(0, 0, 250, 8);
+    new_value = window(0, 0, 1, 0);
+    set_profile(1, token(200, 4, 250, 8));
+    for (int k = 0; k < 16; k++) begin
+      filler[k] = 1 + 8 * (40 + k);
+      set_meter(filler[k], fresh_word(1, 0, 0));
+    end
+    hdr_rate = 30;
+    watch_meter[meter_a] = 1'b1;
+
+    between = 0;
+    for (int round = 0; round < 12; round++) begin
+      phase($sformatf("profile 5 write sent %0d cycles after six filler beats and the pair were offered", 10 + round));
+      drain();
+      set_profile(5, old_value);
+      set_meter(meter_a, mtr_model::make_word(5, 0, int'(model.tick), 60000));
+      set_meter(meter_b, mtr_model::make_word(5, 0, int'(model.tick), 60000));
+
+      // Keep bank 1 full, send the write, and place one beat to each meter among the filler beats with the
+      // bank-1 meter last in its bank
+      for (int k = 0; k < 6; k++) begin
+        beat = empty_beat();
+        for (int q = 0; q < 4; q++)
+          beat_add(beat, q, filler[(4 * k + q) % 16], $urandom_range(1500, 64));
+        script.push_back(beat);
+      end
+      beat = empty_beat();
+      beat_add(beat, 0, filler[round % 16], $urandom_range(1500, 64));
+      beat_add(beat, 1, filler[(round + 7) % 16], $urandom_range(1500, 64));
+      beat_add(beat, 2, meter_a, $urandom_range(1500, 64));
+      beat_add(beat, 3, meter_b, $urandom_range(1500, 64));
+      script.push_back(beat);
+      watch_conform.delete();
+      watch_edges.delete();
+      wait_cycles(10 + round);
+      id = ring_send(KIND_WRITE, 6'd0, 1'b0, 5, {39'b0, new_value});
+
+      // Keep both meters busy every beat
+      for (int k = 0; k < 40; k++) begin
+        beat = empty_beat();
+        beat_add(beat, 0, meter_a, $urandom_range(1500, 64));
+        beat_add(beat, 1, meter_b, $urandom_range(1500, 64));
+        beat_add(beat, 2, filler[k % 16], $urandom_range(1500, 64));
+        beat_add(beat, 3, filler[(k + 5) % 16], $urandom_range(1500, 64));
+        script.push_back(beat);
+      end
+      ring_wait(id, result);
+      if (result.lost || result.in_place || result.status != STATUS_OK)
+        fail("profile 5 write not performed");
+      while (script.size() > 0)
+        @(cycle_done);
+      drain();
+      if (watch_edges.size() > 0 && watch_edges[0] < profile_applied_edge && watch_edges[0] + 6 >= profile_applied_edge)
+        between++;
+      if (verbose)
+        $display("round %0d: pair accepted at edge %0d, write taken at edge %0d and placed at edge %0d", round,
+                 watch_edges.size() > 0 ? watch_edges[0] : -1, profile_take_edge, profile_applied_edge);
+    end
+    $display("%0d of 12 rounds accepted the pair at most 6 cycles before reqP_ready fell for the write", between);
+    if (between == 0)
+      fail("no round accepted the pair just before reqP_ready fell for the write");
+    watch_meter[meter_a] = 1'b0;
+    read_meter(meter_a);
+    read_meter(meter_b);
+  endtask
+
+  task automatic wait_tick(int unsigned target);
+    while (model.tick < target || tick_position() < 1)
+      @(cycle_done);
+  endtask
+
+  task automatic test_window_rules();
+    int mode_meters [4] = '{1016, 1017, 1018, 1019};
+    int written [4] = '{1020, 1021, 1022, 1023};
+    bit expected_bits [$];
+    int idle_meters [24];
+    int profile_number;
+    int unsigned restart;
+    beat_t beat;
+
+    phase("token words overdrawn to -12,000 at tick 0 after a core reset (profile 0, burst 0)");
+    assert_core_reset();
+    wait_cycles(4);
+    first_beat_edge = -1;
+    release_core_reset();
+    beat = empty_beat();
+    for (int q = 0; q < 4; q++)
+      beat_add(beat, q, mode_meters[q], 12000);
+    script.push_back(beat);
+    while (!core_ready)
+      @(cycle_done);
+    wait_cycles(2);
+    if (first_beat_edge != 0)
+      fail($sformatf("overdrawing beat accepted at edge %0d, not in tick 0", first_beat_edge));
+    for (int q = 0; q < 4; q++)
+      watch_meter[mode_meters[q]] = 1'b1;
+    for (int q = 0; q < 4; q++)
+      watch_meter[written[q]] = 1'b1;
+    watch_conform.delete();
+
+    phase("profile 0 rewritten as a window of limit 102,400; counts read limited to 0 to 1,048,575");
+    set_profile(0, window(200, 9, 16, 0));
+    if (model.window_number[0] != 0)
+      fail("window number of profile 0 not 0 after its first window write");
+
+    // Stamp equal to the window number
+    beat = empty_beat();
+    beat_add(beat, 0, mode_meters[0], 16383);
+    beat_add(beat, 1, mode_meters[0], 16383);
+    beat_add(beat, 2, mode_meters[3], 8080);
+    script.push_back(beat);
+    drain();
+    expected_bits = '{1, 1, 1};
+
+    // Stamp one window behind, early in the window
+    while (model.window_number[0] != 1)
+      @(cycle_done);
+    wait_tick_position(2);
+    beat = empty_beat();
+    beat_add(beat, 0, mode_meters[1], 16383);
+    beat_add(beat, 1, mode_meters[1], 16383);
+    script.push_back(beat);
+    drain();
+    expected_bits.push_back(1);
+    expected_bits.push_back(1);
+
+    // Two windows behind
+    while (model.window_number[0] != 2)
+      @(cycle_done);
+    wait_tick_position(2);
+    beat = empty_beat();
+    beat_add(beat, 0, mode_meters[2], 16383);
+    script.push_back(beat);
+    drain();
+    expected_bits.push_back(1);
+
+    phase("ring writes of counts out of range under the window profile");
+    set_meter(written[0], mtr_model::make_word(0, 0, model.window_number[0], -12000));
+    set_meter(written[1], mtr_model::make_word(0, 0, model.window_number[0], 'h10_0010));
+    set_meter(written[2], mtr_model::make_word(0, 9000, int'(model.window_number[0]) - 1, -1));
+    set_meter(written[3], mtr_model::make_word(0, 0, model.window_number[0], -8388608));
+    beat = empty_beat();
+    for (int q = 0; q < 4; q++)
+      beat_add(beat, q, written[q], 2000);
+    script.push_back(beat);
+    drain();
+    expected_bits.push_back(1);
+    expected_bits.push_back(0);
+    expected_bits.push_back(1);
+    expected_bits.push_back(1);
+    if (watch_conform != expected_bits)
+      fail($sformatf("model conform bits %p differ from the count limit's outcome %p", watch_conform, expected_bits));
+    for (int q = 0; q < 4; q++) begin
+      watch_meter[mode_meters[q]] = 1'b0;
+      watch_meter[written[q]] = 1'b0;
+      read_meter(mode_meters[q]);
+      read_meter(written[q]);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("window of 40 ticks and limit 4,000 after idle windows, meters spread over the refresh pass (%0d)", round));
+      profile_number = 3 + round;
+
+      // Restart a window clock that has already run for a while
+      set_profile(profile_number, window(250, 4, 40, 0));
+      repeat (13 + 9 * round) begin
+        wait_tick_position(10);
+        wait_tick_position(5);
+      end
+      set_profile(profile_number, window(250, 4, 40, 0));
+      restart = model.tick - model.window_phase[profile_number];
+      for (int k = 0; k < 24; k++) begin
+        idle_meters[k] = k % 8 + 8 * ((5 * k + 2 * round) % 128);
+        set_meter(idle_meters[k], mtr_model::make_word(profile_number, 0, model.window_number[profile_number], 0));
+        watch_meter[idle_meters[k]] = 1'b1;
+      end
+      watch_conform.delete();
+      expected_bits.delete();
+
+      // 8,000 bytes at tick 90 into the window that began at 80
+      wait_tick(restart + 90);
+      for (int k = 0; k < 6; k++) begin
+        beat = empty_beat();
+        for (int q = 0; q < 4; q++)
+          beat_add(beat, q, idle_meters[4 * k + q], 8000);
+        script.push_back(beat);
+        for (int q = 0; q < 4; q++)
+          expected_bits.push_back(1);
+      end
+      drain();
+
+      // At tick 145 the estimate is 3,000, so 1,000 bytes conform and one more byte does not
+      wait_tick(restart + 145);
+      for (int k = 0; k < 12; k++) begin
+        beat = empty_beat();
+        beat_add(beat, 0, idle_meters[2 * k], 1000);
+        beat_add(beat, 1, idle_meters[2 * k], 1);
+        beat_add(beat, 2, idle_meters[2 * k + 1], 1000);
+        beat_add(beat, 3, idle_meters[2 * k + 1], 1);
+        script.push_back(beat);
+        repeat (2) begin
+          expected_bits.push_back(1);
+          expected_bits.push_back(0);
+        end
+      end
+      drain();
+      if (watch_conform != expected_bits)
+        fail($sformatf("model conform bits %p differ from the window example %p", watch_conform, expected_bits));
+      for (int k = 0; k < 24; k++)
+        watch_meter[idle_meters[k]] = 1'b0;
+      for (int k = 0; k < 24; k += 5)
+        read_meter(idle_meters[k]);
+    end
+  endtask
+
+  // Views of the other domain's reset, which may change only at the receiving clock's rising edge
+`ifdef MTR_RTL_PROBES
+  longint core_reset_view_changes = 0;
+  longint ring_reset_view_changes = 0;
+
+  always @(dut.u_ring_node.core_reset) begin
+    if (ring_started && $realtime != ring_rise_time)
+      fail($sformatf("u_ring_node.core_reset changed to %b %0.3f ns after the last ring_clk edge",
+                     dut.u_ring_node.core_reset, $realtime - ring_rise_time));
+    core_reset_view_changes++;
+  end
+
+  always @(dut.u_ring_access.ring_reset) begin
+    if (clk_started && $realtime != last_clk_rise)
+      fail($sformatf("u_ring_access.ring_reset changed to %b %0.3f ns after the last clk edge",
+                     dut.u_ring_access.ring_reset, $realtime - last_clk_rise));
+    ring_reset_view_changes++;
+  end
+
+  function automatic void report_probes(bit at_end);
+    if (at_end)
+      $display("reset views: the ring node's core reset changed %0d times and the core side's ring reset %0d times, each at its own clock edge",
+               core_reset_view_changes, ring_reset_view_changes);
+    else
+      $display("reset view assertions on u_ring_node.core_reset and u_ring_access.ring_reset are on");
+  endfunction
+`else
+  function automatic void report_probes(bit at_end);
+    $display("note: reset view assertions on u_ring_node.core_reset and u_ring_access.ring_reset skipped, because they need the RTL hierarchy (define MTR_RTL_PROBES)");
+  endfunction
+`endif
+
   // Main sequence
   initial begin
     int seed;
@@ -2042,6 +2642,20 @@ module mtr_tb;
     ring_pending_status = '0;
     ring_pending_data = '0;
     ring_pending_core_reset = 1'b0;
+    ring_pending_reset_only = 1'b0;
+    ring_edge_core_down = 1'b1;
+    ring_rise_time = 0;
+    either_valid = 1'b0;
+    either_space = 1'b0;
+    either_index = -1;
+    either_data = '0;
+    either_seen = 1'b0;
+    profile_hold = -1;
+    profile_hold_until = 0;
+    profile_take_edge = 0;
+    profile_applied_edge = 0;
+    foreach (watch_meter[i])
+      watch_meter[i] = 1'b0;
     ring_busy_since = 0;
     profile_write_waiting = 1'b0;
     profile_write_applied = 1'b0;
@@ -2060,6 +2674,7 @@ module mtr_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    report_probes(1'b0);
 
     start_up();
     case (test_name)
@@ -2071,6 +2686,10 @@ module mtr_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "backpressure": test_backpressure();
+      "collision": test_collision();
+      "reset_cross": test_reset_cross();
+      "profile_drain": test_profile_drain();
+      "window_rules": test_window_rules();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
