@@ -6,7 +6,7 @@ CHECKS_BUILD := $(BUILD)/checks
 CASES_BUILD := $(CHECKS_BUILD)/cases
 CHECK_NETLIST ?= $(BUILD)/layout/3_place.v
 SCAN_CHAINS ?= $(dir $(CHECK_NETLIST))scan_chains.txt
-VT_TARGETS ?= 0
+VT_TARGETS ?= 1
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CLOCK_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -62,7 +62,7 @@ check-reset-views:
 check-header-stages: $(CHECK_NETLIST)
 	$(call header_stages,$(CHECK_NETLIST),$(CHECKS_BUILD)/header_stages.log)
 
-# Give VT_TARGETS=1 once leakage recovery has run
+# The targets apply after leakage recovery, so give VT_TARGETS=0 for an earlier netlist
 check-vt-mix: $(CHECK_NETLIST)
 	$(call vt_mix,$(CHECK_NETLIST),$(if $(filter 1,$(VT_TARGETS)),--targets),$(CHECKS_BUILD)/vt_mix.log)
 

@@ -3,6 +3,10 @@
 include = "signoff/mtr.limits.toml"
 design = "design.json"
 
+# The audit of the constraints on the extracted layout runs on one thread and had not finished within three times
+# the usual time-out at 85,000 cells.
+patience = 6
+
 [files]
 synth = "build/synth/mtr.v"
 def = "build/layout/6_final.def"
