@@ -351,7 +351,10 @@ says what covers it.
      - The asynchronous copy only catches the pulse, and two flops of the
        receiving clock follow it before any logic reads it. The core side
        holds its answer through its own reset and raises the acknowledge a
-       cycle after the answer.
+       cycle after the answer. With the added flops a short ring reset could
+       end on the core side before the node's request fell, and a meter write
+       was then performed twice (``+test=ring_reset``), so the core side now
+       masks the request after a ring reset until it has seen it low.
      - ``+test=reset_cross``, both resets falling at instants swept across
        the other clock's period, every access answered exactly once. The
        assertion that each side's view of the other reset changes only at

@@ -444,9 +444,13 @@ The resets act on the handshake as follows:
   level low. The node sees the reset no later than that acknowledge and
   answers "core in reset" itself.
 * A ring reset masks the request level on the core side once the core side
-  sees it. If the core side is performing an access at that time, it finishes
-  the access but never acknowledges it, so a request that the ring raises
-  after its reset is always answered with its own result.
+  sees it, and the mask holds until the core side has seen the level low. The
+  node drops its request at its first ring edge in reset, which can come after
+  a short reset has already ended on the core side, so without the mask the
+  request from before the reset would be performed a second time. If the core
+  side is performing an access at that time, it finishes the access but never
+  acknowledges it, so a request that the ring raises after its reset is always
+  answered with its own result.
 
 Clocks, resets and crossings
 ----------------------------

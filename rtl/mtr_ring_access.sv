@@ -66,8 +66,23 @@ module mtr_ring_access import mtr_pkg::*; #(
   logic [1:0] answer_status;
   logic [WORD_BITS-1:0] answer_data;
 
-  // The ring reset takes priority over the request level
-  assign request_live = access_request & ~ring_reset;
+  // Mask the request level from a ring reset until the level has been seen low
+  // The node drops its request at its first ring edge in reset, but that edge
+  // can come later than the end of a short reset as seen here. Without the mask
+  // the request from before the reset would be taken again and performed twice.
+  logic request_masked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_masked <= 1'b0;
+    end else if (ring_reset) begin
+      request_masked <= 1'b1;
+    end else if (!access_request) begin
+      request_masked <= 1'b0;
+    end
+  end
+
+  assign request_live = access_request & ~ring_reset & ~request_masked;
 
   // Copy the held flit when the access starts
   always_ff @(posedge clk) begin

@@ -787,8 +787,9 @@ module mtr_tb;
     ring_candidates.delete();
     profile_write_waiting = 1'b0;
     profile_write_applied = 1'b0;
-    ring_pending_reset_only = ring_edge_core_down;
-    if (ring_edge_core_down) begin
+    // A reset between the taking edge and now also strikes before the core side can start the access
+    ring_pending_reset_only = ring_edge_core_down || core_down_time > ring_rise_time;
+    if (ring_pending_reset_only) begin
       // Taken just after rst_n fell, so only "core in reset" can come back
       ring_pending_core_reset = 1'b1;
       ring_pending_status = STATUS_CORE_RESET;
@@ -1814,6 +1815,8 @@ module mtr_tb;
 
   task automatic test_ring_reset();
     ring_result_t result;
+    int lead;
+    realtime gap;
     int id_read;
     int id_write;
     int runs;
@@ -1888,7 +1891,9 @@ module mtr_tb;
     ring_noise = 0;
     set_profile(2, token(0, 0, 255, 8));
     meter_blocked[45] = 1'b1;
-    for (int trial = 0; trial < 10; trial++) begin
+    for (int trial = 0; trial < 30; trial++) begin
+      if (trial == 10)
+        phase("short ring resets between two ring edges, released up to two, then three, clk periods before the next one");
       while (meter_busy(45))
         @(cycle_done);
       set_meter(45, mtr_model::make_word(2, 0, int'(model.tick), -5000));
@@ -1905,15 +1910,33 @@ module mtr_tb;
       while (!ring_node_busy)
         @(ring_event);
 
-      // Pulse across a ring edge and release it before the next clk edge. The core side then sees the
-      // reset end in the same cycle as the request fall, so it has no stale request to start again.
-      repeat (1 + trial) @(posedge ring_clk);
-      while (core_rise_after($realtime + RING_PERIOD_NS) < 0.25)
-        @(posedge ring_clk);
-      #(RING_PERIOD_NS - 1.0);
-      ring_rst_n = 1'b0;
-      #1.1;
-      ring_rst_n = 1'b1;
+      if (trial < 10) begin
+        // Pulse across a ring edge and release it before the next clk edge. The core side then sees the
+        // reset end in the same cycle as the request fall, so it has no stale request to start again.
+        repeat (1 + trial) @(posedge ring_clk);
+        while (core_rise_after($realtime + RING_PERIOD_NS) < 0.25)
+          @(posedge ring_clk);
+        #(RING_PERIOD_NS - 1.0);
+        ring_rst_n = 1'b0;
+        #1.1;
+        ring_rst_n = 1'b1;
+      end else begin
+        // Release 0.25 ns before a clk edge that lies up to two (then three) clk periods before the next
+        // ring edge. The node drops the request only at that ring edge, so the core side must mask the
+        // request level until the fall has crossed, or it starts the write again.
+        lead = trial < 20 ? 2 : 3;
+        repeat (1 + trial % 10) @(posedge ring_clk);
+        forever begin
+          gap = core_rise_after($realtime + RING_PERIOD_NS - lead * period_ns);
+          if (gap > 0.15 && gap < period_ns - 0.15)
+            break;
+          @(posedge ring_clk);
+        end
+        #(RING_PERIOD_NS - lead * period_ns + gap - 1.25);
+        ring_rst_n = 1'b0;
+        #1.0;
+        ring_rst_n = 1'b1;
+      end
       id_read = ring_send(KIND_READ, 6'd0, 1'b1, 43, '0);
       ring_wait(id_write, result);
       ring_wait(id_read, result);
@@ -1933,8 +1956,8 @@ module mtr_tb;
       if (verbose)
         $display("trial %0d: %0d conforming requests in %0d runs", trial, conforming, runs);
       if (runs > 1 || conforming > 4)
-        fail($sformatf("meter write applied more than once around a short ring reset: %0d conforming requests in %0d runs",
-                       conforming, runs));
+        fail($sformatf("meter write applied more than once around a short ring reset in trial %0d: %0d conforming requests in %0d runs",
+                       trial, conforming, runs));
       free_meter = -1;
     end
     set_meter(45, fresh_word(1, 0, 0));
@@ -2197,6 +2220,37 @@ module mtr_tb;
       $display("%s: %0d completed ok, %0d with core in reset", kind_name[kind], outcome_ok[kind], outcome_reset[kind]);
       if (outcome_reset[kind] == 0 || outcome_ok[kind] == 0)
         fail($sformatf("the sweep of the %s did not cross from core in reset to ok", kind_name[kind]));
+    end
+
+    phase("rst_n pulses from 2.1 ns before to 1.4 ns after the take of a ring access, every ring slot filled until the reset is over");
+    for (int step = 0; step < 8; step++) begin
+      meter = step % 2 + 8 * (100 + step);
+      read_profile(1);
+
+      // Send at a falling ring edge, so the node sees the request 7.5 ns later
+      @(ring_event);
+      ring_noise = 100;
+      case (step % 4)
+        0: id = ring_send(KIND_READ, 6'd0, 1'b1, meter, '0);
+        1: id = ring_send(KIND_WRITE, 6'd0, 1'b1, meter, mtr_model::make_word(1, step, 0, 100 * step));
+        2: id = ring_send(KIND_READ, 6'd0, 1'b0, 1, '0);
+        default: id = ring_send(KIND_WRITE, 6'd0, 1'b0, 2, {39'b0, window(100, 4, 3, 0)});
+      endcase
+      fall = $realtime + 1.5 * RING_PERIOD_NS - 2.1 + 0.5 * step;
+      #(fall - $realtime);
+      drop_core_reset();
+      wait_cycles(3);
+      release_core_reset();
+
+      // Open the slots only after the node has seen the reset end
+      repeat (12) @(ring_event);
+      ring_noise = 0;
+      ring_wait(id, result);
+      if (result.lost || result.status != STATUS_CORE_RESET)
+        fail($sformatf("%s with rst_n falling %0.1f ns from the take and no free slot before the reset ended: lost %0d, status %0d",
+                       kind_name[step % 4], 0.5 * step - 2.1, result.lost, result.status));
+      while (!core_ready)
+        @(cycle_done);
     end
 
     phase("ring_rst_n falls while the core side performs an access, 0.25 ns steps, traffic running");
