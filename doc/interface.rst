@@ -475,11 +475,12 @@ When the ring side is reset while the core side performs an access, the core
 side finishes that access but never acknowledges it. A request that the ring
 raises after its reset is therefore always answered with its own result. A
 write taken by the node shortly before ``ring_rst_n`` falls may or may not be
-performed, and no response returns for it. It is never performed twice. The core side holds its answer
-(status and read data) unchanged through its own reset, so a read or write
-whose acknowledgement the ring side sees around the time ``rst_n`` falls
-completes with the core's answer or with "core in reset". In both cases the
-order is free, and you can read the word back to learn the outcome.
+performed, and no response returns for it. It is never performed twice. The
+core side holds its answer (status and read data) unchanged through its own
+reset, so a read or write whose acknowledgement the ring side sees around the
+time ``rst_n`` falls completes with the core's answer or with "core in reset".
+In both cases the order is free, and you can read the word back to learn the
+outcome.
 
 Header bus
 ----------

@@ -55,19 +55,43 @@ repair_extracted $platform/rcx_patterns.rules 3
 report_stage 5_route
 
 # Route again the nets of any violation left
-# A marker that the router gave up on sits in a crowded window, mostly at the
-# SRAM pins. Its signal nets lose their wires and are routed afresh around the
-# rest, which stays fixed.
+# A marker that the router gave up on sits at an SRAM pin, between the pin's
+# neighbours and the macro's own supply shapes on M4. The nets of the marker
+# and of the macro's pins within 1 um of it lose their wires and are routed
+# afresh around the rest, which stays fixed, so their pin access can change
+# order.
 set violations [count_route_violations $layout_dir/reports/5_route_check.rpt]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
   set file [open $layout_dir/reports/5_route_check.rpt]
-  set nets [lsort -unique [regexp -all -inline -line {net:[^ \t]+} [read $file]]]
+  set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]]
   close $file
-  set block [ord::get_db_block]
+  set names {}
+  foreach {match sources x1 y1 x2 y2} $markers {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend names $name
+      } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+          continue
+        }
+        set low [expr {round(($y1 - 1.0) * $micron)}]
+        set high [expr {round(($y2 + 1.0) * $micron)}]
+        foreach iterm [$inst getITerms] {
+          set box [$iterm getBBox]
+          if {[$iterm getNet] ne "NULL" && [$box yMax] >= $low && [$box yMin] <= $high} {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+  }
   global_route -start_incremental
   set rerouted 0
-  foreach name $nets {
-    set net [$block findNet [string range $name 4 end]]
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
