@@ -24,18 +24,25 @@ foreach inst [$header_group getInsts] {
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# Keep each input pin on its buffer alone
+# Keep each input pin on buffers alone
 # Rebuffering in placement left three reset-synchronizer pins on the rst_n
 # pin's own net beside a buffer, and buffer_ports leaves such a pin as it is.
-# A pin with more than one load gets a buffer in front of them all, and the
-# nets from the pins to their buffers are fixed from here on.
+# A pin that meets anything but buffers and inverters gets a buffer in front
+# of all its loads, and the nets from the pins to their buffers are fixed from
+# here on. The scan_en pin already drives the roots of its own tree.
 set port_nets 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [get_clocks -quiet [$bterm getName]] ne ""} {
     continue
   }
-  if {[llength [$net getITerms]] > 1} {
+  set logic_loads 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic_loads
+    }
+  }
+  if {$logic_loads > 0} {
     insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name [$bterm getName]_input
     puts "Clock trees: buffer put in front of the loads of [$bterm getName]"
   }

@@ -20,8 +20,10 @@ estimate_parasitics -global_routing
 report_stage 5_groute
 
 # Repair on the global routes
+# Slew is repaired 5% inside its limit, because sign-off's extraction read
+# 3% more slew than this estimate on a branch of the scan-enable tree.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
 repair_timing -setup
 repair_hold
 detailed_placement
