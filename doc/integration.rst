@@ -225,8 +225,11 @@ so the chip's budget must leave room for the block's 2%.
 Hand-off views
 --------------
 
-The views are taken from the routed database after leakage recovery. The runs
-recorded so far stop after placement, so none of them has been written yet.
+The views are taken from the routed database after leakage recovery.
+``make handoff`` writes them to ``build/layout`` and ``build/layout/views``,
+each corner's Liberty and SPEF in a session of its own, so that the fast view
+never carries the slow corner's delays. ``make leakage`` adds the cell counts
+and TT leakage by threshold-voltage flavour before and after recovery.
 
 .. list-table::
    :header-rows: 1

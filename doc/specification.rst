@@ -815,6 +815,12 @@ plus 2,247.2 um2 for the eight SRAMs, is 14,806.1 um2, which at 52% asks for
 156.006 x 187.110 um, at 52.04% starting utilization. The floorplan script
 keeps these numbers and still prints what the netlist asks for.
 
+The second review of the plan changed the RTL after the freeze (the profile
+number of a same-edge read, the reset views across the domains, the window
+count limit and the ring request mask). The netlist grew by 405 cells and 46
+flops, and the fixed outline now starts at 52.32%, inside the 52 +- 1 points
+that the floorplan check allows.
+
 Leakage recovery
 ----------------
 

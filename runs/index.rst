@@ -99,3 +99,53 @@ column.
      - 0 (router)
      - -
      - `First full pass <004-first-full-pass.rst>`__
+   * - Review fixes, whole written word registered (not kept)
+     - uncommitted, on ``72d1360``
+     - GDS
+     - +20.7 (flow)
+     - 0
+     - +3.0 (flow)
+     - 0
+     - 3, then 0 after one round of routing again
+     - 13,762 (synthesis, 53.37% at the floorplan)
+     - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
+   * - Review fixes and recovery, whole sign-off stopped
+     - ``0cc63ea``
+     - GDS, recovered, whole sign-off up to the audit
+     - +21.6 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 13,485 (synthesis)
+     - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
+   * - Ring request masked after a ring reset
+     - ``43d4b29``
+     - GDS, recovered, whole sign-off up to the audit
+     - +15.1 (flow)
+     - 0
+     - +3.1 (flow)
+     - 0
+     - 0
+     - 13,497 (synthesis)
+     - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
+   * - Input pins buffered in front of all loads
+     - ``a11603f``
+     - GDS, recovered, whole sign-off up to the audit
+     - +15.1 (flow)
+     - 0
+     - +3.4 (flow)
+     - 0
+     - 3, then 0 after two rounds of routing again
+     - 13,497 (synthesis)
+     - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
+   * - Input pins buffered where they meet logic, slew margin
+     - ``5844b4f``
+     - GDS, recovered, whole sign-off
+     - +36.3 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 13,497 (synthesis)
+     - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
