@@ -188,6 +188,25 @@ the functional and the shift mode without an answer. The whole run of commit
 failed the electrical check, and the run of commit ``a11603f`` likewise after
 the slew miss. Each of the three had passed every other check that had ended.
 
+The whole sign-off of commit ``5844b4f`` ran for 112 minutes on ten cores and
+ended open, with the throughput goal as the only item::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed, 6722 s
+    PASS  sdc          21 of 21 items passed, 6724 s
+    OPEN  goals        1 of 2 items passed
+            fail bench_updates_per_kcycle: 3538 (at least 3800) [open: ...]
+    figures: setup_slack_ns=0.021963 hold_slack_ns=0.002188 power_mw=91.964
+             synth_cells=76739 cell_area_um2=13390 wire_length_um=6.1012e+05
+    SIGNOFF OPEN mtr (not signed off): 27 passed; open: goals
+
+The constraint audit with parasitics finished for the first time, within the
+doubled time-out (``patience = 6``), and the four pending rows that its
+earlier time-outs had left were removed. The worst setup path runs from
+``b1_group`` to ``b2_prefix`` in bank 4 (+22.0 ps at SS), and the worst hold
+is +2.2 ps at FF. IR drop is 1.70% on VDD and 1.69% on VSS, coverage 99.7% of
+lines and 99.6% of branches.
+
 Mutants
 -------
 

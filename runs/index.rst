@@ -141,8 +141,8 @@ column.
      - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
    * - Input pins buffered where they meet logic, slew margin
      - ``5844b4f``
-     - GDS, recovered, whole sign-off
-     - +36.3 (sign-off)
+     - GDS, recovered, whole sign-off (SIGNOFF OPEN, goals only)
+     - +22.0 (sign-off)
      - 0
      - +2.2 (sign-off)
      - 0
