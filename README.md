@@ -46,7 +46,7 @@ netlist is proved equal to the RTL. Open items, each in `signoff/pending` with
 its figure:
 
 - The locked throughput goal of 3,800 is the bar for depth 4; at the chosen depth 2 the bar is 3,500, met at 3,538.
-- The sign-off command's audit of the constraints with parasitics runs on one thread for about 80 minutes at this size, so `signoff/mtr.toml` sets `patience = 6`; a whole run takes about 112 minutes.
+- The sign-off command's audit of the constraints with parasitics runs on one thread for about 90 minutes at this size, so `signoff/mtr.toml` sets `patience = 6`; a whole run takes about 112 minutes.
 - Hold at FF is met by only a few picoseconds.
 - Eight mutants survive the testbench in the sign-off's draw; run 005's record gives the reason for each.
 
