@@ -207,6 +207,11 @@ earlier time-outs had left were removed. The worst setup path runs from
 is +2.2 ps at FF. IR drop is 1.70% on VDD and 1.69% on VSS, coverage 99.7% of
 lines and 99.6% of branches.
 
+The streamed GDS of commit ``5844b4f``:
+
+.. image:: 005-review-fixes.png
+   :alt: Routed layout of commit 5844b4f
+
 Mutants
 -------
 

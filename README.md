@@ -42,10 +42,13 @@ The block is **not signed off**. The whole sign-off of commit `5844b4f` gives SI
 for the second review of the plan, and the outline stays at 2,849 sites by 685
 rows (153.846 x 184.950 um of core). Setup and hold are met in both modes at
 every corner after leakage recovery, the layout is DRC and LVS clean, and the
-netlist is proved equal to the RTL. Open items, each in `signoff/pending` with
-its figure:
+netlist is proved equal to the RTL. The one open item, in `signoff/pending`
+with its figure:
 
 - The locked throughput goal of 3,800 is the bar for depth 4; at the chosen depth 2 the bar is 3,500, met at 3,538.
+
+These pass but are worth knowing:
+
 - The sign-off command's audit of the constraints with parasitics runs on one thread for about 90 minutes at this size, so `signoff/mtr.toml` sets `patience = 6`; a whole run takes about 112 minutes.
 - Hold at FF is met by only a few picoseconds.
 - Eight mutants survive the testbench in the sign-off's draw; run 005's record gives the reason for each.
