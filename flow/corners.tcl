@@ -91,7 +91,7 @@ proc add_sram_hold_margin {} {
 proc repair_hold {} {
   set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5 -hold_missed_only
+  repair_missed_hold 5
   set_dont_use $delay_cells
 }
 

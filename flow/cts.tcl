@@ -21,7 +21,7 @@ foreach inst [$header_group getInsts] {
     lappend fixed_flops $inst
   }
 }
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Keep each input pin on buffers alone
