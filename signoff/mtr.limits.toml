@@ -84,12 +84,17 @@ name = "ring_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
-# sustained uniform random workload at the planned queue depth of 4
+# sustained uniform random workload at the chosen queue depth of 2
 [[goal]]
 figure = "bench_updates_per_kcycle"
-min = 3800
+min = 3500
 
 # request to response without contention
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 156.006 x 187.110 um, from 52% starting utilization at 1.2 high to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 29190.3
