@@ -54,6 +54,12 @@ cp $(SS_LIBS) $(1)/in/lib/
   $(if $(2),echo "$(2)";) } > $(1)/job.yaml
 endef
 
+# Equivalence clean-up
+# $(call clear_equivalence,DIR): remove an earlier run's work folders from DIR.
+define clear_equivalence
+rm -rf $(1)/eqcheck.work.*
+endef
+
 # Equivalence run
 # $(call check_equivalence,DIR): run in the real folder, since the checker refuses paths through links,
 # and pass only on exit 0.
