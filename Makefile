@@ -59,7 +59,8 @@ $(BUILD)/equiv/synth/inputs.stamp: $(BUILD)/synth/mtr.v FORCE
 
 $(BUILD)/equiv/synth/passed: $(BUILD)/equiv/synth/inputs.stamp
 	@echo "equivalence: $(BUILD)/synth/mtr.v against the RTL"
-	rm -rf $(@D)/in $(@D)/eqcheck.work.* $@
+	rm -rf $(@D)/in $@
+	$(call clear_equivalence,$(@D))
 	mkdir -p $(@D)/in
 	$(call equiv_reference,$(@D)/in,)
 	cp $(BUILD)/synth/mtr.v $(@D)/in/netlist.v
@@ -78,7 +79,8 @@ $(BUILD)/equiv/place/inputs.stamp: $(PLACED_NETLIST) FORCE
 
 $(BUILD)/equiv/place/passed: $(BUILD)/equiv/place/inputs.stamp $(BUILD)/synth/mtr.v
 	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
-	rm -rf $(@D)/in $(@D)/eqcheck.work.* $@
+	rm -rf $(@D)/in $@
+	$(call clear_equivalence,$(@D))
 	mkdir -p $(@D)/in
 	$(call equiv_reference,$(@D)/in,scan_out)
 	tclsh scripts/remove_port.tcl $(PLACED_NETLIST) scan_out $(@D)/in/netlist.v
