@@ -117,6 +117,24 @@ layout-missing:
 	@exit 1
 
 # Steps of continuous integration
+# make ci runs the five steps in turn, goes on past a failed one, and fails if any failed.
+CI_STEPS := bench place equiv early floorplan
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); echo "ci: step $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: step $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "ci: failed steps:$${failures:- none}"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 ci-bench: bench
 
 ci-place: place
