@@ -34,6 +34,9 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
 
+# Hand-off views
+include flow/handoff.mk
+
 # Project checks outside CI
 include checks/checks.mk
 
@@ -148,15 +151,16 @@ ci-floorplan: check-floorplan
 # Whole sign-off
 # Every stage from synthesis to the GDS and the hand-off views, then the sign-off command and the project's own
 # checks on the final netlist. The command writes its report to $(BUILD)/signoff/mtr.
-.PHONY: signoff handoff
-handoff: final views
+.PHONY: signoff
 
+# The release run is make signoff SIGNOFF_FLAGS="--release --record".
 signoff: handoff
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) || status=$$?; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff $(LAYOUT)

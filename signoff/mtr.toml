@@ -12,6 +12,11 @@ synth = "build/synth/mtr.v"
 def = "build/layout/6_final.def"
 gds = "build/layout/6_final.gds"
 
+# Leakage recovery only swaps threshold-voltage flavours on the routed layout
+[frozen]
+start = "build/layout/5_route.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mtr_func.sdc"]

@@ -1,0 +1,4 @@
+# Hand-off views
+
+.PHONY: handoff
+handoff: final views
