@@ -88,10 +88,10 @@ proc add_sram_hold_margin {} {
 # hold path their slowness is wanted and takes a third fewer cells. Ends that
 # already meet the margin get no padding, which had cost 1,700 cells after
 # global routing.
-proc repair_hold {} {
+proc repair_hold {margin} {
   set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   unset_dont_use $delay_cells
-  repair_missed_hold 5
+  repair_missed_hold $margin
   set_dont_use $delay_cells
 }
 

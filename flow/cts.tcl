@@ -247,7 +247,7 @@ report_stage 4_cts_tree
 
 # Repair setup, then hold
 repair_timing -setup
-repair_hold
+repair_hold 5
 
 # Legalize
 detailed_placement

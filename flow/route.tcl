@@ -21,11 +21,12 @@ report_stage 5_groute
 
 # Repair on the global routes
 # Slew is repaired 5% inside its limit, because sign-off's extraction read
-# 3% more slew than this estimate on a branch of the scan-enable tree.
+# 3% more slew than this estimate on a branch of the scan-enable tree. Hold is
+# repaired to 10 ps here, since detailed routing takes about 2 ps off it.
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup
-repair_hold
+repair_hold 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -51,9 +52,10 @@ detailed_route -output_drc $layout_dir/reports/5_route_drc.rpt -droute_end_iter 
 finish_routes
 
 # Repair on extracted wires
-# Input ports with a minimum delay of 0 meet hold by a few picoseconds, and
-# extraction can tip one of them over.
-repair_extracted $platform/rcx_patterns.rules 3
+# Hold is kept 8 ps past the constraint. Sign-off's extraction reads about
+# 1 ps less, and a block's hold reads 4 to 6 ps worse once the chip is timed
+# flat, so the margin belongs here and not at the top.
+repair_extracted $platform/rcx_patterns.rules 8
 report_stage 5_route
 
 # Route again the nets of any violation left
