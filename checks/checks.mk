@@ -16,6 +16,7 @@ CHECK_MODELS := $(SRAM_MODEL) $(wildcard checks/models/*.v)
 .PHONY: checks check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix
 .PHONY: check-cases case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy
 .PHONY: case-header-extra-flop case-header-bypass case-vt-all-slvt
+.PHONY: workload-seeds
 
 checks: check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix
 
@@ -126,3 +127,13 @@ case-vt-all-slvt: $(CHECK_NETLIST)
 	mkdir -p $(CASES_BUILD)
 	sed -E -f tests/cases/vt_all_slvt.sed $(CHECK_NETLIST) > $(BAD).v
 	$(call expect_failure,$@,$(call vt_mix,$(BAD).v,--targets,$(BAD).log),$(BAD).log,SLVT 100.0% is above 35%)
+
+# Workload figure on seeds 1 to 8
+# Each run takes its number as both the simulator's seed and the bench's, since
+# the traffic follows mostly the simulator's.
+WORKLOAD_SEEDS_BUILD := $(CHECKS_BUILD)/workload_seeds
+
+workload-seeds:
+	checks/workload_seeds.sh $(WORKLOAD_SEEDS_BUILD) \
+	  "$(call simulate,$(WORKLOAD_SEEDS_BUILD)/files.f,mtr_tb,@SEED@,+test=workload +seed=@SEED@)" \
+	  $(RTL) $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) tb/mtr_model.sv tb/mtr_tb.sv
