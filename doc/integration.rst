@@ -226,30 +226,61 @@ Hand-off views
 --------------
 
 The views are taken from the routed database after leakage recovery.
-``make handoff`` writes them to ``build/layout`` and ``build/layout/views``,
-each corner's Liberty and SPEF in a session of its own, so that the fast view
-never carries the slow corner's delays. ``make leakage`` adds the cell counts
-and TT leakage by threshold-voltage flavour before and after recovery.
+``make handoff`` collects them in ``build/handoff``. Each corner's Liberty and
+SPEF is written in a session of its own, and so is the timing of each mode at
+each corner, so that a fast view never carries the slow corner's delays.
+``MANIFEST.txt`` in that folder lists every file with its size and SHA-256
+checksum, and names the commit that built them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 32 68
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``mtr.gds``
      - Full layout with the standard cells and SRAMs merged
-   * - LEF
+   * - ``mtr.lef``
      - Abstract with the pins, the M9 supply straps and the obstructions
-   * - Liberty
-     - Port timing at SS, TT and FF
-   * - Netlist
-     - Gate-level Verilog with the scan chains stitched, and the chain
-       listing
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - The block's constraints for the functional and shift modes
+   * - ``mtr_ss.lib``, ``mtr_tt.lib``, ``mtr_ff.lib``
+     - Port timing at SS, TT and FF in the functional mode
+   * - ``mtr.v``
+     - Gate-level Verilog with the scan chains stitched, without taps and
+       fillers
+   * - ``mtr_physical.v``
+     - The same netlist with the taps, the fillers and the supply pins
+   * - ``scan_chains.txt``
+     - Elements of every chain in order from ``scan_in`` to ``scan_out``
+   * - ``mtr_ss.spef``, ``mtr_tt.spef``, ``mtr_ff.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so the three files differ only slightly, on a few dozen nets.
+   * - ``mtr_func.sdc``, ``mtr_shift.sdc``
+     - The constraints of each mode as the timer writes them after reading
+       them on the final layout
+   * - ``timing_func_ss.rpt``, ``timing_func_ff.rpt``,
+       ``timing_shift_ss.rpt``, ``timing_shift_ff.rpt``
+     - Worst setup and hold paths of each path group, by mode and corner
+   * - ``leakage_route.txt``, ``leakage_final.txt``
+     - Cells and TT leakage by threshold-voltage flavour before and after
+       recovery
+   * - ``check_views.rpt``
+     - Result of the readback check below
+
+The Liberty views are written from the functional constraints, which hold
+``scan_en`` low, so that port has no arcs. The scan output of the chain that
+ends in the ring segment has its clock-to-output arc from ``ring_clk``. The
+functional constraints cut that path, but the timing model keeps it. Each
+reset has setup arcs to both clocks and a combinational arc to every output
+that it forces low.
+
+The readback check (``scripts/check_views.tcl``) reads the LEF and every
+Liberty view into a new session of the timer and compares them with the final
+DEF and the port list of ``rtl/mtr.sv``. It fails on any difference in the
+port names, directions, pin layers or pin edges, or in the outline, on a clock
+pin that is not marked as a clock, and on a synchronous port without its
+setup, hold or clock-to-output arcs to the clock that the constraints time it
+to. You can run ``make case-views-pin-layer`` to see it fail on a LEF with
+one pin moved to another layer.
 
 The SRAM has a typical timing model only, so its delays are the same at all
 corners, and any figure that rests on them is an estimate.

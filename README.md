@@ -66,7 +66,7 @@ link to a folder with room for a few GB before you start.
 | `make synth` | the synthesized netlist, with cell counts by unit |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final` | clock trees, routing, leakage recovery, the final DEF, netlist and GDS |
-| `make handoff` | the above and the LEF, each corner's Liberty and SPEF, and the leakage reports |
+| `make handoff` | the above, and every hand-off view in `build/handoff` with a manifest, the timing of both modes at SS and FF, and a readback check of the LEF and Liberty |
 | `make leakage` | cells and TT leakage by Vt flavour before and after recovery |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make bench` | the testbench, coverage and mutants under the sign-off command |
