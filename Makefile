@@ -34,6 +34,17 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 endif
 
+# Limits of leakage recovery
+# The SLVT and LVT cells left after recovery by unit and reason, and what setup
+# a unit would lose if its cells kept for slack moved one step up in Vt.
+RECOVERY_LIMITS := $(LAYOUT)/reports/recovery_limits.txt
+
+$(RECOVERY_LIMITS): $(LAYOUT)/6_final.odb flow/recovery_limits.tcl
+	$(LAYOUT_ENV) $(call run_layout,flow/recovery_limits.tcl,$(LAYOUT)/recovery_limits.log)
+
+leakage: $(RECOVERY_LIMITS)
+handoff: $(RECOVERY_LIMITS)
+
 # Hand-off views
 include flow/handoff.mk
 
