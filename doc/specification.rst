@@ -865,6 +865,24 @@ and about 35 ps setup, which leaves about ``(1078 - 35) / 1.05 - 95``, or
 clock to read data and 50 ps setup at every corner, derated by 1.10 to 240 ps.
 It is a typical model only, so all margins at the SRAM are estimates.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is checked at FF against an uncertainty of 8 ps on both clocks. The flow
+repairs hold to 10 ps past that at global routing and to 8 ps past it on the
+extracted wires after detailed routing, because detailed routing takes about
+2 ps off the global-route figure. The 8 ps are kept for two reasons. Sign-off
+extracts the layout afresh and reads about 1 ps less hold than the flow, and a
+block's hold reads 4 to 6 ps worse once the chip is timed flat, with the
+block's netlist and parasitics inside the chip's. That margin belongs in the
+block, because the chip team can only add delay at its pins.
+
+The paths that end nearest the margin are the links of the scan chains (one
+flop's output to the next flop's scan input, in adjacent banks) and the ring
+input pins, whose minimum outside delay is 0. Neither is setup-critical, so
+the delay cells cost no setup slack. Against the earlier margins of 5 ps and
+3 ps, the repair adds about 900 delay cells (0.3% of the area).
+
 Port budgets
 ~~~~~~~~~~~~
 
