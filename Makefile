@@ -45,6 +45,14 @@ $(RECOVERY_LIMITS): $(LAYOUT)/6_final.odb flow/recovery_limits.tcl
 leakage: $(RECOVERY_LIMITS)
 handoff: $(RECOVERY_LIMITS)
 
+# README picture of the placement by unit
+# Generated into doc/ and committed with this rule as its generator.
+doc/units.png: $(FINAL_DEF) flow/unit_picture.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/unit_picture.py -rd def=$(FINAL_DEF) -rd out=$@ -rd width=800
+
+.PHONY: units-picture
+units-picture: doc/units.png
+
 # Hand-off views
 include flow/handoff.mk
 
