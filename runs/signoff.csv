@@ -1,16 +1,16 @@
 name,figure,value
 mtr,bench_idle_latency_cycles,11
 mtr,bench_updates_per_kcycle,3538
-mtr,cell_area_um2,13389.7
+mtr,cell_area_um2,13443.3
 mtr,core_area_um2,28453.8
 mtr,die_area_um2,29190.3
 mtr,excepted_endpoints,17671
 mtr,exceptions,19
-mtr,hold_slack_ns,0.002188
+mtr,hold_slack_ns,0.007124
 mtr,max_delays_ns,15.555
 mtr,period_ns,1.111
-mtr,power_mw,91.9639
-mtr,setup_slack_ns,0.021963
+mtr,power_mw,92.0056
+mtr,setup_slack_ns,0.022436
 mtr,synth_cells,76739
 mtr,timed_endpoints,76275
-mtr,wire_length_um,610125
+mtr,wire_length_um,610438
