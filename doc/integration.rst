@@ -13,10 +13,11 @@ specification*.
 Outline and pins
 ----------------
 
-The outline is derived from the netlist at 52% starting utilization and is
-fixed at RTL freeze. The first placement gave a die of 155.952 x 187.110 um
-(run record *First placement*), and you should plan for that size until the
-freeze.
+The outline is fixed at 156.006 x 187.110 um (29,190.3 um2), with a core of
+2,849 sites by 685 rows (153.846 x 184.950 um) inset by 1.080 um on each
+side. It was derived from the netlist at 52% starting utilization and frozen
+with the RTL. The pins are drawn as in the table, and ``build/handoff/mtr.lef``
+gives every pin's shape.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,10 @@ freeze.
      - M5
      - Spread evenly over the core width
 
-The block routes its signals on M2 to M7 and uses M8 and M9 for its supply
-mesh. No channel over it is reserved for chip wiring.
+The block takes every layer from M1 to M9. Its cells use M1, its signals are
+routed on M2 to M7, and its supply mesh is on M8 and M9. The abstract
+therefore blocks the whole outline on M1 to M9, and you must route the chip's
+signals around the block, not over it. No channel through it is reserved.
 
 Clocks
 ------
@@ -66,7 +69,11 @@ Clocks
      - Register ring, asynchronous to ``clk``
 
 The block needs no phase or frequency relation between the two clocks, since
-all signals between them are synchronized inside it. The port budgets below
+all signals between them are synchronized inside it. A ring access crosses as
+a request level from the ring node and an acknowledge level back, each through
+two flops of the receiving clock, and the flit and the answer are held stable
+while those levels are up. Each reset's copy in the other domain passes two
+flops of that domain's clock as well. No other signal crosses. The port budgets below
 are counted from the mean clock arrival at the block's port registers, so
 balance your clock tree to the block's insertion delay, which comes with the
 hand-off views. In scan shift both clocks run at 100 MHz. Drive them in phase
@@ -83,6 +90,11 @@ domain's clock. Keep that clock running until the release has been seen. A
 port whose logic is in reset refuses transfers from the moment the reset is
 asserted. The effect of each reset at the ports is listed in *Hemipode-MTR
 interface*, section Resets.
+
+At power-up, hold both resets asserted until both clocks run, then release
+them in either order. If the ring is released first, its accesses to this
+node are answered with "core in reset" until the core has cleared its meters,
+as described below.
 
 Assert ``rst_n`` only together with the parser's reset. The two header stages
 reset with the core, so headers in them or arriving during the reset are lost,
@@ -203,8 +215,8 @@ There are two timed modes. In the functional mode ``scan_en`` is low and the
 clocks run at full rate. A capture cycle is a functional cycle and is covered
 by that mode. In shift ``scan_en`` is high and both clocks run at 100 MHz.
 
-The chains are stitched after placement. The first placement gave sixteen
-chains of 1,149 to 1,150 flops (run record *First placement*). The scan flops
+The chains are stitched after placement, sixteen chains of 1,151 to 1,152
+flops in the released layout. The scan flops
 have only an inverting output, so every link of a chain inverts the data, and
 your patterns must allow for that. The ring-domain flops form one segment at
 the end of one chain, behind a lockup latch. The synchronizer flops are on no
@@ -214,8 +226,12 @@ the netlist as a listing of its elements.
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh, ``VDD`` and ``VSS``,
-1.6 um wide on a 10.8 um pitch. Connect your grid to them on M9.
+The supply pins are the M9 straps of the block's mesh, 14 for ``VDD`` and 14
+for ``VSS``. Each is 1.6 um wide and runs upright from 1.071 um to
+186.039 um. The straps of one net stand on a 10.8 um pitch, with the other
+net's straps halfway between (``VSS`` from x = 5.68 um, ``VDD`` from
+x = 11.08 um, left edges). M8 carries the crossing straps of the mesh inside
+the block. Connect your grid to the M9 straps.
 
 The block's static IR drop is limited to 2% of the supply on each rail, at the
 typical corner and with 1.8 mW for each SRAM. That drop is counted from the
@@ -231,6 +247,13 @@ SPEF is written in a session of its own, and so is the timing of each mode at
 each corner, so that a fast view never carries the slow corner's delays.
 ``MANIFEST.txt`` in that folder lists every file with its size and SHA-256
 checksum, and names the commit that built them.
+
+The router writes the netlists, the abstract, the SPEF (with the kit's
+extraction rules) and the Liberty timing models (from the functional
+constraints without their driving cells, so that the clock port's driver is
+not counted into every arc). The GDS is merged by KLayout from the DEF and the
+kit's cell layouts. The constraints and the timing reports come from the
+router's timer, reading the final database with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +305,53 @@ setup, hold or clock-to-output arcs to the clock that the constraints time it
 to. You can run ``make case-views-pin-layer`` to see it fail on a LEF with
 one pin moved to another layer.
 
+Figures at hand-off
+-------------------
+
+These are the figures of the release run, the whole sign-off of commit
+``1a27948`` (run record *Hold margin, recovery as an ECO and release 1.0*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Value
+   * - Setup at SS, worst slack
+     - +22.4 ps (functional), +4,649 ps (shift)
+   * - Hold at FF, worst slack
+     - +7.1 ps in both modes
+   * - Mean clock arrival at the registers, ``clk`` (SS, TT, FF)
+     - 255, 188 and 151 ps
+   * - Mean clock arrival at the registers, ``ring_clk`` (SS, TT, FF)
+     - 264, 195 and 154 ps
+   * - Spread of the port registers' clock arrival at SS
+     - 23 ps on ``clk``, 1.5 ps on ``ring_clk``
+   * - Clock slew at TT, worst
+     - 29 ps
+   * - Power on the workload at TT
+     - 92.0 mW, of which 54.4 mW in the SRAM models
+   * - Static IR drop at TT
+     - 1.70% on ``VDD``, 1.69% on ``VSS``
+   * - Standard cells
+     - 86,663, besides the 8 SRAMs, 55.6% of the core
+   * - Vt mix
+     - SLVT 3.1%, LVT 11.9%, RVT 84.9%
+   * - TT leakage of the standard cells
+     - 70.3 uW
+
+The clock arrivals are what the chip's tree must balance to, because the port
+budgets count from them (section Port timing).
+
+What is estimated
+-----------------
+
 The SRAM has a typical timing model only, so its delays are the same at all
-corners, and any figure that rests on them is an estimate.
+corners, and any figure that rests on them is an estimate. The sign-off
+derates the macro by 10% for that reason, twice the cells' 5%. Its leakage
+(1,031 uW at TT for the eight) and the 1.8 mW that each SRAM is given for the
+IR-drop analysis are estimates from the same model, so the block's leakage and
+power figures that include the SRAMs are estimates too.
 
 The block never depends on the macro's read data when a read and a write meet
 at one address on one edge. The group that reads then is forwarded from the

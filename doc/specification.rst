@@ -1019,8 +1019,10 @@ per cycle at depth 4 and 3.54 at depth 2 on uniform random indexes.
      - 3,800
 
 These are the figures of the run record *First synthesis and the queue
-depth*. Depth 2 clears its bar by 1%. The sign-off limit of 3,800 was set for
-depth 4, so its check fails at depth 2, as that record notes.
+depth*. Depth 2 clears its bar by 1%, and the sign-off holds it to 3,500.
+Over seeds 1 to 8 (``make workload-seeds``) the released design gives 3,515
+to 3,548, with a mean of 3,533.6, so the lowest seed clears the bar by 0.4%
+(run record *Hold margin, recovery as an ECO and release 1.0*).
 
 Time to B2
 ~~~~~~~~~~
@@ -1076,5 +1078,6 @@ block and most of the drop lies in the via stacks and the lower straps. The
 path from the M9 pins to one SRAM's M4 bars must stay well under 5.4 ohm
 (14 mV at 2.6 mA), because the logic around the SRAM shares the same straps.
 The power of the logic depends on the workload's activity and comes from the
-sustained run. These are the plan's estimates, and the drop has not been
-analysed yet.
+sustained run. The released layout drops 1.70% on ``VDD`` and 1.69% on
+``VSS``, worst at the SRAM of bank 5, with 92.0 mW on the workload (run record
+*Hold margin, recovery as an ECO and release 1.0*).

@@ -149,3 +149,13 @@ column.
      - 0
      - 13,497 (synthesis)
      - `Review fixes and leakage recovery <005-review-fixes-and-recovery.rst>`__
+   * - Hold margin 10 and 8 ps, recovery as an ECO, release 1.0
+     - ``1a27948``
+     - GDS, recovered, whole sign-off (SIGNOFF PASS, 29 passed)
+     - +22.4 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 13,443 (placed, sign-off)
+     - `Hold margin, recovery as an ECO and release 1.0 <006-hold-margin-and-release.rst>`__
