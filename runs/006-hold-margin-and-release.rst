@@ -18,12 +18,18 @@ flow, which repaired hold to 5 ps at global routing and to 3 ps on extracted
 wires. The worst hold paths at FF are the same in both modes, because the
 scan-input arcs of the flops are timed whatever ``scan_en`` holds. They are
 scan-chain links, from one flop's output to the next flop's scan input in
-another bank or in a header column, and the ring input pins, whose minimum
-outside delay is 0::
+another bank, and the ring input pins, whose minimum outside delay is 0.
+These are the worst of each clock at FF in the flow's timing of the layout
+with the old margins (``flow/handoff_timing.tcl``, one corner a session)::
 
-    8.0 ps  g_bank[0].u_bank.b1_group[78] -> g_bank[4].u_bank.queue_entry[1][43]
-    8.1 ps  g_bank[1].u_bank.u_update.result_tag[18] -> g_bank[6].u_bank.u_update.l1_tag[18]
-    9.2 ps  ring_in_data[60] -> u_ring_node.out_data[60]
+    3.2 ps  g_bank[4].u_bank.u_update.result_tag[0] -> g_bank[0].u_bank.u_update.l2_tag[4]/SI
+    3.2 ps  g_bank[4].u_bank.queue_entry[0][83] -> g_bank[5].u_bank.u_update.b3_request_valid[0]/SI
+    3.3 ps  g_bank[4].u_bank.b1_group[80] -> g_bank[0].u_bank.refresh_addr[1]/SI
+    4.6 ps  ring_in_data[75] -> u_ring_node.out_data[75]
+
+With the new margins the same kinds of path end nearest, at 8.0 ps
+(``g_bank[0].u_bank.b1_group[78]`` to the scan input of
+``g_bank[4].u_bank.queue_entry[1][43]``) and 9.2 ps (``ring_in_data[60]``).
 
 None of these paths is setup-critical, so delay cells cost no setup slack
 there. Chip-level flat timing reads a block's hold 4 to 6 ps worse than the
