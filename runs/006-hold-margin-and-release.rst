@@ -159,8 +159,9 @@ tie cells, which recovery does not try. The rest were refused for slack:
 Each unit's cells were swapped together, timed and taken back. Four units
 would lose 108 to 274 ps of setup, so what remains in them is on paths
 within a few picoseconds of the 15 ps floor. The 63 header cells would lose
-nothing. They were refused with a batch that made the worst slack elsewhere
-worse, and recovery does not try a cell again once its batch is taken back.
+nothing now. When recovery reached them, either the slack through them was
+under the 15 ps floor or they were taken back with a failing group or a whole
+batch, and recovery does not try a taken-back cell again at that flavour.
 They hold about 0.1 uW, so recovery was not changed for them.
 
 Hand-off views
