@@ -90,7 +90,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the testbench with coverage and mutants, the flow through
 placement, the equivalence of the placed netlist, the early constraint checks
 and the floorplan check, goes on past a failed step, and fails if any step
-failed. It takes about 13 minutes.
+failed. It takes 13 to 14 minutes.
 
 | Command | What it builds |
 |---|---|
