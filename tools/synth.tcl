@@ -1,9 +1,10 @@
 # Hemipode-MTR synthesis
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-lassign $argv out threads
+lassign $argv out threads rtl_dir
 if {$out eq ""} { set out $root/build/synth }
 if {$threads eq ""} { set threads 4 }
+if {$rtl_dir eq ""} { set rtl_dir $root/rtl }
 file mkdir $out
 set started [clock milliseconds]
 set_thread_count $threads
@@ -23,8 +24,8 @@ foreach lib $::env(SS_LIBS) {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # Read the RTL
-set sources [list $root/rtl/mtr_pkg.sv]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+set sources [list $rtl_dir/mtr_pkg.sv]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {$file ni $sources} { lappend sources $file }
 }
 read_rtl -top mtr $sources

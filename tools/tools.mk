@@ -15,9 +15,9 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Synthesis
-# $(call synthesize,OUT): netlist, reports and equivalence stages in OUT.
+# $(call synthesize,OUT[,RTL_DIR]): netlist, reports and equivalence stages in OUT, from rtl/ or RTL_DIR.
 define synthesize
-gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) 2>&1 | tee $(1)/synth.log
+gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) $(if $(2),$(abspath $(2))) 2>&1 | tee $(1)/synth.log
 endef
 
 # Layout
@@ -37,10 +37,10 @@ poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
 endef
 
 # Equivalence reference
-# $(call equiv_reference,OUT,REMOVED_PORTS): the RTL as a flat word-level reference.
+# $(call equiv_reference,OUT,REMOVED_PORTS[,RTL_FILES]): the RTL as a flat word-level reference.
 define equiv_reference
 gatesyn ref --top mtr $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach port,$(2),--remove-port $(port)) \
-  --findings $(1)/ref.findings -o $(1)/ref.v $(RTL)
+  --findings $(1)/ref.findings -o $(1)/ref.v $(or $(3),$(RTL))
 endef
 
 # Equivalence job
