@@ -59,6 +59,70 @@ include flow/handoff.mk
 # Project checks outside CI
 include checks/checks.mk
 
+# Release 1.1: tick period ECO
+# The patches in eco/tick_period apply to a copy of rtl/ and tb/, which is synthesized whole. The ECO
+# stage then changes the released routed database, and the level signs off as mtr_tick.
+ECO_NAME := tick_period
+ECO_BUILD := $(BUILD)/eco/$(ECO_NAME)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL))
+ECO_TB := $(ECO_BUILD)/tb/mtr_model.sv $(ECO_BUILD)/tb/mtr_tb.sv
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/mtr.v
+ECO_SIGNOFF := signoff/mtr_tick.toml
+
+.PHONY: eco-copy eco-synth eco-equiv eco-bench eco-early
+
+# Patched copy of the RTL and testbench
+$(ECO_BUILD)/copy.stamp: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ $(RTL) tb/mtr_model.sv tb/mtr_tb.sv $(ECO_PATCHES)
+
+$(ECO_RTL) $(ECO_TB) &: $(ECO_BUILD)/copy.stamp
+	@echo "eco: applying $(notdir $(ECO_PATCHES)) to a copy of rtl/ and tb/"
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	cp -r rtl tb $(ECO_BUILD)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD) < $$patch; done
+	touch $(ECO_RTL) $(ECO_TB)
+
+eco-copy: $(ECO_RTL) $(ECO_TB)
+
+# Synthesis of the patched copy
+$(ECO_BUILD)/synth/inputs.stamp: $(ECO_RTL) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ -t "$(SYNTH_VERSION)" $(ECO_RTL) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER) $(SS_LIBS) tools/synth.tcl
+
+$(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.stamp
+	@echo "eco: synthesis of the patched RTL into $@"
+	$(call synthesize,$(@D),$(ECO_BUILD)/rtl)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Equivalence of the patched synthesized netlist
+$(ECO_BUILD)/equiv/synth/inputs.stamp: $(ECO_SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(ECO_SYNTH_NETLIST) $(ECO_RTL) tools/equiv.yaml
+
+$(ECO_BUILD)/equiv/synth/passed: $(ECO_BUILD)/equiv/synth/inputs.stamp
+	@echo "eco: equivalence of $(ECO_SYNTH_NETLIST) against the patched RTL"
+	rm -rf $(@D)/in $@
+	$(call clear_equivalence,$(@D))
+	mkdir -p $(@D)/in
+	$(call equiv_reference,$(@D)/in,,$(ECO_RTL))
+	cp $(ECO_SYNTH_NETLIST) $(@D)/in/netlist.v
+	cp -r $(ECO_BUILD)/synth/stages $(@D)/in/stages
+	$(call equiv_job,$(@D),)
+	$(call check_equivalence,$(@D))
+	touch $@
+
+eco-equiv: $(ECO_BUILD)/equiv/synth/passed
+
+# Testbench and early constraint checks of the patched design
+eco-bench: $(ECO_RTL) $(ECO_TB)
+	signoff run $(ECO_SIGNOFF) --only $(BENCH_CHECKS) --out $(ECO_BUILD)/signoff/bench
+
+eco-early: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_SIGNOFF) --early $(ECO_SYNTH_NETLIST) --out $(ECO_BUILD)/signoff/early
+
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
 

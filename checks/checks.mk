@@ -2,11 +2,13 @@
 
 include tools/checks-tools.mk
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 CASES_BUILD := $(CHECKS_BUILD)/cases
 CHECK_NETLIST ?= $(BUILD)/layout/3_place.v
 SCAN_CHAINS ?= $(dir $(CHECK_NETLIST))scan_chains.txt
 VT_TARGETS ?= 1
+CHECK_RTL ?= $(RTL)
+CHECK_TB ?= tb/mtr_model.sv tb/mtr_tb.sv
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CLOCK_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -37,7 +39,7 @@ endef
 # $(call reset_views,RTL_FILES,OUT) logs to OUT/simulation.log
 define reset_views
 checks/reset_views.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=reset_cross +period_ns=1.111)" $(1) \
-  $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) tb/mtr_model.sv tb/mtr_tb.sv
+  $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(CHECK_TB)
 endef
 
 # $(call header_stages,NETLIST,LOG)
@@ -54,11 +56,11 @@ endef
 check-scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	$(call scan_shift,$(CHECK_NETLIST),$(SCAN_CHAINS),$(CHECKS_BUILD)/scan_shift)
 
-check-four-state:
-	$(call four_state,$(RTL),$(CHECKS_BUILD)/four_state)
+check-four-state: $(CHECK_RTL)
+	$(call four_state,$(CHECK_RTL),$(CHECKS_BUILD)/four_state)
 
-check-reset-views:
-	$(call reset_views,$(RTL),$(CHECKS_BUILD)/reset_views)
+check-reset-views: $(CHECK_RTL) $(CHECK_TB)
+	$(call reset_views,$(CHECK_RTL),$(CHECKS_BUILD)/reset_views)
 
 check-header-stages: $(CHECK_NETLIST)
 	$(call header_stages,$(CHECK_NETLIST),$(CHECKS_BUILD)/header_stages.log)
