@@ -20,6 +20,12 @@ define synthesize
 gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) $(if $(2),$(abspath $(2))) 2>&1 | tee $(1)/synth.log
 endef
 
+# $(call synthesize_patch,OUT,SOURCE,TOP,SDC): an ECO's patch logic, mapped to RVT, as OUT/patch.v.
+define synthesize_patch
+gatesyn tools/synth_patch.tcl $(abspath $(1)) $(abspath $(2)) $(3) $(abspath $(4)) $(SYNTH_THREADS) 2>&1 \
+  | tee $(1)/synth.log
+endef
+
 # Layout
 # LAYOUT_HOOKS holds the router's own steps, which the flow scripts call by name.
 # $(call run_layout,SCRIPT,LOG): one flow script with a fixed thread count, so that runs repeat exactly.
