@@ -70,7 +70,7 @@ ECO_TB := $(ECO_BUILD)/tb/mtr_model.sv $(ECO_BUILD)/tb/mtr_tb.sv
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/mtr.v
 ECO_SIGNOFF := signoff/mtr_tick.toml
 
-.PHONY: eco-copy eco-synth eco-equiv eco-bench eco-early
+.PHONY: eco-copy eco-synth eco-equiv eco-equiv-layout eco-bench eco-early
 
 # Patched copy of the RTL and testbench
 $(ECO_BUILD)/copy.stamp: FORCE
@@ -122,6 +122,29 @@ eco-bench: $(ECO_RTL) $(ECO_TB)
 
 eco-early: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_SIGNOFF) --early $(ECO_SYNTH_NETLIST) --out $(ECO_BUILD)/signoff/early
+
+# ECO layout
+include flow/eco.mk
+
+# Equivalence of the ECO netlist against the patched RTL
+# As for the placed netlist, the scan outputs are taken off both sides and scan enable is held low.
+$(ECO_BUILD)/equiv/layout/inputs.stamp: $(ECO_NETLIST) $(ECO_RTL) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(ECO_NETLIST) $(ECO_RTL) tools/equiv.yaml scripts/remove_port.tcl
+
+$(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(ECO_SYNTH_NETLIST)
+	@echo "eco: equivalence of $(ECO_NETLIST) against the patched RTL"
+	rm -rf $(@D)/in $@
+	$(call clear_equivalence,$(@D))
+	mkdir -p $(@D)/in
+	$(call equiv_reference,$(@D)/in,scan_out,$(ECO_RTL))
+	tclsh scripts/remove_port.tcl $(ECO_NETLIST) scan_out $(@D)/in/netlist.v
+	cp -r $(ECO_BUILD)/synth/stages $(@D)/in/stages
+	$(call equiv_job,$(@D),constants: {scan_en: 0})
+	$(call check_equivalence,$(@D))
+	touch $@
+
+eco-equiv-layout: $(ECO_BUILD)/equiv/layout/passed
 
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan

@@ -12,6 +12,11 @@ synth = "build/eco/tick_period/synth/mtr.v"
 def = "build/eco/tick_period/layout/7_eco.def"
 gds = "build/eco/tick_period/layout/7_eco.gds"
 
+# The ECO adds its cells on free sites of the released layout and moves no cell of it
+[frozen]
+start = "build/layout/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mtr_func.sdc"]
