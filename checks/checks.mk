@@ -16,11 +16,14 @@ SRAM_MODEL := models/fakeregfile_128x64.sv
 CHECK_MODELS := $(SRAM_MODEL) $(wildcard checks/models/*.v)
 
 .PHONY: checks check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix
+.PHONY: check-window-wrap check-clock-gates
 .PHONY: check-cases case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy
+.PHONY: case-window-wrap-bit13 case-clock-gate-open
 .PHONY: case-header-extra-flop case-header-bypass case-vt-all-slvt
-.PHONY: workload-seeds
+.PHONY: workload-seeds write-lanes
 
-checks: check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix
+checks: check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix check-window-wrap \
+  check-clock-gates
 
 # Check commands
 # $(call scan_shift,NETLIST,CHAINS,OUT) logs to OUT/check.log
@@ -39,6 +42,20 @@ endef
 # $(call reset_views,RTL_FILES,OUT) logs to OUT/simulation.log
 define reset_views
 checks/reset_views.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=reset_cross +period_ns=1.111)" $(1) \
+  $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(CHECK_TB)
+endef
+
+# $(call window_wrap,RTL_FILES,OUT) logs to OUT/simulation.log and OUT/check.log
+# The run passes 65,536 ticks, so the time unit is scaled down to fit it inside the watchdog.
+define window_wrap
+checks/window_wrap.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=window_wrap $(SCALED_TIME))" $(1) \
+  $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(CHECK_TB)
+endef
+
+# $(call clock_gates,RTL_FILES,OUT) logs to OUT/simulation.log and OUT/check.log
+# The latency run leaves every bank idle between single requests, refreshes and ring accesses.
+define clock_gates
+checks/clock_gates.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=latency)" $(1) \
   $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(CHECK_TB)
 endef
 
@@ -62,6 +79,12 @@ check-four-state: $(CHECK_RTL)
 check-reset-views: $(CHECK_RTL) $(CHECK_TB)
 	$(call reset_views,$(CHECK_RTL),$(CHECKS_BUILD)/reset_views)
 
+check-window-wrap: $(CHECK_RTL) $(CHECK_TB)
+	$(call window_wrap,$(CHECK_RTL),$(CHECKS_BUILD)/window_wrap)
+
+check-clock-gates: $(CHECK_RTL) $(CHECK_TB)
+	$(call clock_gates,$(CHECK_RTL),$(CHECKS_BUILD)/clock_gates)
+
 check-header-stages: $(CHECK_NETLIST)
 	$(call header_stages,$(CHECK_NETLIST),$(CHECKS_BUILD)/header_stages.log)
 
@@ -72,7 +95,7 @@ check-vt-mix: $(CHECK_NETLIST)
 # Planted faults
 # Each case writes a bad input from a good one and passes only when its check fails on the planted fault.
 check-cases: case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy \
-  case-header-extra-flop case-header-bypass case-vt-all-slvt
+  case-header-extra-flop case-header-bypass case-vt-all-slvt case-window-wrap-bit13 case-clock-gate-open
 
 # $(call expect_failure,NAME,COMMAND,LOG,PATTERN)
 define expect_failure
@@ -112,6 +135,24 @@ case-reset-views-raw-copy:
 	patch -s -p1 -d $(BAD) < tests/cases/reset_views_raw_copy.patch
 	$(call expect_failure,$@,$(call reset_views,$(BAD_RTL),$(BAD)),$(BAD)/simulation.log,u_ring_node.core_reset changed)
 
+case-window-wrap-bit13: BAD = $(CASES_BUILD)/window_wrap
+case-window-wrap-bit13: BAD_RTL = $(addprefix $(BAD)/,$(RTL))
+case-window-wrap-bit13:
+	rm -rf $(BAD)
+	mkdir -p $(BAD)
+	cp -r rtl $(BAD)/
+	patch -s -p1 -d $(BAD) < tests/cases/window_wrap_bit13.patch
+	$(call expect_failure,$@,$(call window_wrap,$(BAD_RTL),$(BAD)),$(BAD)/check.log,FAIL after 'window 8191 to 8192 .*: port [0-3]: meter [0-9]* accepted)
+
+case-clock-gate-open: BAD = $(CASES_BUILD)/clock_gates
+case-clock-gate-open: BAD_RTL = $(addprefix $(BAD)/,$(RTL))
+case-clock-gate-open:
+	rm -rf $(BAD)
+	mkdir -p $(BAD)
+	cp -r rtl $(BAD)/
+	patch -s -p1 -d $(BAD) < tests/cases/clock_gate_open.patch
+	$(call expect_failure,$@,$(call clock_gates,$(BAD_RTL),$(BAD)),$(BAD)/check.log,bank 6: pipe clock pulsed while its pipe was idle)
+
 case-header-extra-flop: BAD = $(CASES_BUILD)/header_extra_flop
 case-header-extra-flop: $(CHECK_NETLIST)
 	mkdir -p $(CASES_BUILD)
@@ -139,3 +180,10 @@ workload-seeds:
 	checks/workload_seeds.sh $(WORKLOAD_SEEDS_BUILD) \
 	  "$(call simulate,$(WORKLOAD_SEEDS_BUILD)/files.f,mtr_tb,@SEED@,+test=workload +seed=@SEED@)" \
 	  $(RTL) $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) tb/mtr_model.sv tb/mtr_tb.sv
+
+# Cells of write lanes 2 and 3
+# Queue depth 2 never writes these lanes, yet the synthesized netlist keeps logic for them. The report counts
+# the cells that would go if the netlist knew every queue count to stay at 0 to 2.
+write-lanes: $(BUILD)/synth/mtr.v
+	mkdir -p $(CHECKS_BUILD)
+	python3 checks/write_lanes.py --netlist $< --liberty $(SS_LIBS) --report $(CHECKS_BUILD)/write_lanes.txt

@@ -247,7 +247,8 @@ module mtr_tb;
     bench_done = 1'b1;
     $display("[%0.1f ns] ERROR %s", $realtime, message);
     $display("BENCH FAIL %s", message);
-    $finish;
+    // End through $fatal, so that the simulator's exit status shows the failure
+    $fatal(1, "run failed");
   endfunction
 
   function automatic void phase(string message);
@@ -2367,8 +2368,10 @@ module mtr_tb;
     int meter_a;
     int meter_b;
     int filler [16];
+    int backlog [8];
     int id;
     int between;
+    int queued;
     bit [24:0] old_value;
     bit [24:0] new_value;
     beat_t beat;
@@ -2441,6 +2444,44 @@ module mtr_tb;
     watch_meter[meter_a] = 1'b0;
     read_meter(meter_a);
     read_meter(meter_b);
+
+    // Requests still queued in the saturated bank conform only if the write waits for that bank's queue
+    old_value = token(200, 10, 255, 14);
+    for (int bank = 0; bank < 8; bank++) begin
+      phase($sformatf("profile 5 on eight bank-%0d meters, the bank saturated from four ports while the write arrives", bank));
+      drain();
+      set_profile(5, old_value);
+      for (int k = 0; k < 8; k++) begin
+        backlog[k] = bank + 8 * (64 + 8 * k);
+        set_meter(backlog[k], mtr_model::make_word(5, 0, int'(model.tick), 255 << 14));
+      end
+
+      // Saturate the bank, then send the write while its queue and the beat buffer are full
+      for (int k = 0; k < 40; k++) begin
+        beat = empty_beat();
+        for (int q = 0; q < 4; q++)
+          beat_add(beat, q, backlog[(4 * k + q) % 8], $urandom_range(1500, 64));
+        script.push_back(beat);
+      end
+      wait_cycles(40);
+      id = ring_send(KIND_WRITE, 6'd0, 1'b0, 5, {39'b0, new_value});
+      while (!(ring_node_busy && ring_pending_id == id && profile_write_applied))
+        @(cycle_done);
+      queued = 0;
+      for (int k = 0; k < 8; k++)
+        queued += outstanding_meter[backlog[k]];
+      if (verbose)
+        $display("bank %0d: %0d requests outstanding when reqP_ready fell for the write", bank, queued);
+      if (queued < 8)
+        fail($sformatf("only %0d requests on bank %0d outstanding when reqP_ready fell for the write", queued, bank));
+      ring_wait(id, result);
+      if (result.lost || result.in_place || result.status != STATUS_OK)
+        fail("profile 5 write not performed");
+      while (script.size() > 0)
+        @(cycle_done);
+    end
+    drain();
+    read_meter(backlog[0]);
   endtask
 
   task automatic wait_tick(int unsigned target);
@@ -2592,6 +2633,151 @@ module mtr_tb;
     end
   endtask
 
+  // The run passes 65,536 ticks, over 4.2 million cycles. Run it with the time unit read as 1 ps, which keeps
+  // the ratio of the clocks and ends it inside the watchdog.
+  task automatic test_window_wrap();
+    int pair [2][4];
+    int limit [2][2];
+    int quiet [8];
+    int reads [$];
+    bit [15:0] at [2];
+    bit [15:0] last_number;
+    bit [15:0] step;
+    int unsigned windows;
+    bit armed [2];
+    bit fired [2];
+    int crossings [2];
+    bit running;
+    beat_t beat;
+
+    if (period_ns * 70000.0 * TICK_CYCLES > 400us)
+      fail("70,000 ticks would outlast the watchdog, so the time unit must be read as 1 ps");
+
+    // Start the window clock at tick 2,048, so that window numbers cross their boundaries halfway between
+    // those of the tick
+    phase("profile 2 a token bucket of 100 a tick and burst 4,000, then at tick 2,048 profile 1 a window of one tick and limit 1,000");
+    set_profile(2, token(100, 0, 125, 5));
+    wait_tick(2048);
+    set_profile(1, window(250, 2, 1, 0));
+
+    // Meter pairs by kind, token bucket first: a near pair hit 6 cycles apart across a boundary, so the
+    // second hit is forwarded from the history, and a far pair hit a tick apart, so it reads the SRAM
+    limit = '{'{4050, 4150}, '{999, 1000}};
+    for (int m = 0; m < 4; m++) begin
+      pair[0][m] = m + 8 * (32 + m);
+      pair[1][m] = 4 + m + 8 * (36 + m);
+      set_meter(pair[0][m], fresh_word(2, 0, 0));
+      set_meter(pair[1][m], fresh_word(1, 0, 0));
+    end
+    hot_list.delete();
+    for (int b = 0; b < 8; b++) begin
+      hot_list.push_back(b + 8 * (50 + b));
+      quiet[b] = b + 8 * (90 + b);
+      set_meter(hot_list[b], fresh_word(1 + b % 2, 0, 0));
+      set_meter(quiet[b], fresh_word(1 + b % 2, 0, 0));
+    end
+
+    phase("light traffic on eight meters, and meter pairs near their limits across every 4,096th tick and window");
+    hdr_rate = 10;
+    length_mode = LENGTH_SMALL;
+    hot_share = 100;
+    traffic_load = 2;
+    traffic_mode = TRAFFIC_HOT;
+    armed = '{1'b0, 1'b0};
+    crossings = '{0, 0};
+    windows = 0;
+    last_number = model.window_number[1];
+    running = 1'b1;
+
+    fork
+      // Hit the pairs early and late in each tick
+      begin
+        while (windows < 65536 + 256) begin
+          wait_tick_position(2);
+          at[0] = model.tick[15:0];
+          at[1] = model.window_number[1];
+          step = at[1] - last_number;
+          windows += 32'(step);
+          last_number = at[1];
+
+          // Both pairs in the first tick or window after a boundary, the far pair in the last one before it
+          for (int kind = 0; kind < 2; kind++) begin
+            beat = empty_beat();
+            fired[kind] = armed[kind] && at[kind] % 4096 == 0;
+            if (fired[kind]) begin
+              for (int m = 0; m < 4; m++)
+                beat_add(beat, m, pair[kind][m], 10);
+              armed[kind] = 1'b0;
+            end
+            if (at[kind] % 4096 == 4095) begin
+              beat_add(beat, 2, pair[kind][2], limit[kind][0]);
+              beat_add(beat, 3, pair[kind][3], limit[kind][1]);
+            end
+            if (beat.valid != 0)
+              script.push_back(beat);
+          end
+
+          // Check that the pairs landed on both sides, then read them back
+          wait_tick_position(TICK_CYCLES - 4);
+          for (int kind = 0; kind < 2; kind++) begin
+            if (!fired[kind])
+              continue;
+            for (int m = 0; m < 4; m++) begin
+              if (kind == 0 && signed'(model.word[pair[0][m]][23:0]) != (m % 2 == 0 ? 40 : -50))
+                fail($sformatf("meter %0d missed tick %0d: %h", pair[0][m], at[0], model.word[pair[0][m]]));
+              if (kind == 1 && model.word[pair[1][m]][59:0] != (m % 2 == 0 ? {20'd999, at[1], 24'd10}
+                                                                          : {20'd1000, at[1], 24'd0}))
+                fail($sformatf("meter %0d missed window %0d: %h", pair[1][m], at[1], model.word[pair[1][m]]));
+              reads.push_back(pair[kind][m]);
+            end
+            crossings[kind]++;
+          end
+
+          // The near pair at the end of the last tick or window before a boundary
+          for (int kind = 0; kind < 2; kind++) begin
+            if (at[kind] % 4096 != 4095)
+              continue;
+            if (kind == 0)
+              phase($sformatf("tick %0d to %0d: meters %0d, %0d, %0d and %0d drained to -50 and -150", at[0],
+                              16'(at[0] + 1), pair[0][0], pair[0][1], pair[0][2], pair[0][3]));
+            else
+              phase($sformatf("window %0d to %0d of profile 1: meters %0d, %0d, %0d and %0d filled to 999 and 1,000",
+                              at[1], 16'(at[1] + 1), pair[1][0], pair[1][1], pair[1][2], pair[1][3]));
+            beat = empty_beat();
+            beat_add(beat, 0, pair[kind][0], limit[kind][0]);
+            beat_add(beat, 1, pair[kind][1], limit[kind][1]);
+            script.push_back(beat);
+            armed[kind] = 1'b1;
+          end
+        end
+        running = 1'b0;
+      end
+
+      // Read back over the ring while the traffic goes on
+      begin
+        while (running || reads.size() > 0) begin
+          if (reads.size() > 0)
+            read_meter(reads.pop_front());
+          else
+            @(cycle_done);
+        end
+      end
+    join
+
+    phase("drain, then read back the quiet meters, which only the refresh wrote since the wrap");
+    drain();
+    for (int b = 0; b < 8; b++)
+      check_refreshed(quiet[b]);
+    for (int b = 0; b < 8; b++)
+      read_meter(hot_list[b]);
+    read_profile(1);
+    read_profile(2);
+    $display("window wrap: %0d tick and %0d window boundaries crossed near the limits, up to tick %0d and %0d windows",
+             crossings[0], crossings[1], model.tick, windows);
+    if (crossings[0] != 16 || crossings[1] != 16)
+      fail($sformatf("%0d tick and %0d window boundaries crossed, not 16 of each", crossings[0], crossings[1]));
+  endtask
+
   // Views of the other domain's reset, which may change only at the receiving clock's rising edge
 `ifdef MTR_RTL_PROBES
   longint core_reset_view_changes = 0;
@@ -2618,6 +2804,43 @@ module mtr_tb;
     else
       $display("reset view assertions on u_ring_node.core_reset and u_ring_access.ring_reset are on");
   endfunction
+
+  // Pipe clock gates, which may pass an edge only while their bank's pipe has work or scan_en is high
+  longint gate_idle_edges [BANKS];
+  longint gate_work_pulses [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_gate_probe
+    logic work;
+    logic test;
+
+    initial begin
+      gate_idle_edges[b] = 0;
+      gate_work_pulses[b] = 0;
+    end
+
+    // Take the bank's state ahead of the edge, then the gated clock a quarter period later
+    always @(posedge clk) begin
+      work = dut.g_bank[b].u_bank.rst || !dut.g_bank[b].u_bank.clear_done || dut.g_bank[b].u_bank.queue_count != 0
+             || dut.g_bank[b].u_bank.refresh_pending || dut.g_bank[b].u_bank.ring_request
+             || dut.g_bank[b].u_bank.ring_finish || dut.g_bank[b].u_bank.b1_valid || dut.g_bank[b].u_bank.update_busy;
+      test = scan_en;
+      #(period_ns / 4.0);
+      if (work === 1'b0 && test === 1'b0) begin
+        gate_idle_edges[b]++;
+        if (dut.g_bank[b].u_bank.pipe_clk !== 1'b0)
+          fail($sformatf("bank %0d: pipe clock pulsed while its pipe was idle and scan_en low", b));
+      end else if (work === 1'b1) begin
+        if (dut.g_bank[b].u_bank.pipe_clk !== 1'b1)
+          fail($sformatf("bank %0d: pipe clock stayed low while its pipe had work", b));
+        gate_work_pulses[b]++;
+      end
+    end
+  end
+
+  final
+    for (int b = 0; b < BANKS; b++)
+      $display("clock gate: bank %0d: %0d idle edges without a pulse, %0d pulses with work", b, gate_idle_edges[b],
+               gate_work_pulses[b]);
 `else
   function automatic void report_probes(bit at_end);
     $display("note: reset view assertions on u_ring_node.core_reset and u_ring_access.ring_reset skipped, because they need the RTL hierarchy (define MTR_RTL_PROBES)");
@@ -2744,6 +2967,7 @@ module mtr_tb;
       "reset_cross": test_reset_cross();
       "profile_drain": test_profile_drain();
       "window_rules": test_window_rules();
+      "window_wrap": test_window_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
