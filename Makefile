@@ -70,6 +70,9 @@ ECO_TB := $(ECO_BUILD)/tb/mtr_model.sv $(ECO_BUILD)/tb/mtr_tb.sv
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/mtr.v
 ECO_SIGNOFF := signoff/mtr_tick.toml
 
+# ECO layout
+include flow/eco.mk
+
 .PHONY: eco-copy eco-synth eco-equiv eco-equiv-layout eco-bench eco-early
 
 # Patched copy of the RTL and testbench
@@ -120,26 +123,25 @@ eco-equiv: $(ECO_BUILD)/equiv/synth/passed
 eco-bench: $(ECO_RTL) $(ECO_TB)
 	signoff run $(ECO_SIGNOFF) --only $(BENCH_CHECKS) --out $(ECO_BUILD)/signoff/bench
 
-eco-early: $(ECO_SYNTH_NETLIST)
-	signoff run $(ECO_SIGNOFF) --early $(ECO_SYNTH_NETLIST) --out $(ECO_BUILD)/signoff/early
-
-# ECO layout
-include flow/eco.mk
+# The constraints name scan pins, so the early checks read the patched netlist after the floorplan's scan swap.
+eco-early: $(ECO_FLOORPLAN_DEF)
+	signoff run $(ECO_SIGNOFF) --early $(ECO_FLOORPLAN_DEF) --out $(ECO_BUILD)/signoff/early
 
 # Equivalence of the ECO netlist against the patched RTL
-# As for the placed netlist, the scan outputs are taken off both sides and scan enable is held low.
+# As for the placed netlist, the scan outputs are taken off both sides and scan enable is held low. Nearly all
+# of the ECO netlist is the release's, so the hints are those of the release's synthesis.
 $(ECO_BUILD)/equiv/layout/inputs.stamp: $(ECO_NETLIST) $(ECO_RTL) FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(ECO_NETLIST) $(ECO_RTL) tools/equiv.yaml scripts/remove_port.tcl
 
-$(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(ECO_SYNTH_NETLIST)
+$(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(BUILD)/synth/mtr.v
 	@echo "eco: equivalence of $(ECO_NETLIST) against the patched RTL"
 	rm -rf $(@D)/in $@
 	$(call clear_equivalence,$(@D))
 	mkdir -p $(@D)/in
 	$(call equiv_reference,$(@D)/in,scan_out,$(ECO_RTL))
 	tclsh scripts/remove_port.tcl $(ECO_NETLIST) scan_out $(@D)/in/netlist.v
-	cp -r $(ECO_BUILD)/synth/stages $(@D)/in/stages
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
 	$(call equiv_job,$(@D),constants: {scan_en: 0})
 	$(call check_equivalence,$(@D))
 	touch $@
@@ -147,7 +149,7 @@ $(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(ECO_S
 eco-equiv-layout: $(ECO_BUILD)/equiv/layout/passed
 
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
-.PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco-bench ci-eco-early
 
 all: synth equiv bench early
 
@@ -226,8 +228,8 @@ layout-missing:
 	@exit 1
 
 # Steps of continuous integration
-# make ci runs the five steps in turn, goes on past a failed one, and fails if any failed.
-CI_STEPS := bench place equiv early floorplan
+# make ci runs the seven steps in turn, goes on past a failed one, and fails if any failed.
+CI_STEPS := bench place equiv early floorplan eco-bench eco-early
 
 .PHONY: ci
 ci:
@@ -254,15 +256,26 @@ ci-early: early
 
 ci-floorplan: check-floorplan
 
+# The ECO level's testbench without coverage and mutants, and its constraints on the synthesized netlist
+ci-eco-bench:
+	$(MAKE) --no-print-directory eco-bench BENCH_CHECKS=lock,design,bench
+
+ci-eco-early: eco-early
+
 # Whole sign-off
-# Every stage from synthesis to the GDS and the hand-off views, then the sign-off command and the project's own
-# checks on the final netlist. The command writes its report to $(BUILD)/signoff/mtr.
+# Every stage from synthesis to the GDS and the hand-off views of both levels, release 1.0 (mtr) and the tick
+# period ECO on it (mtr_tick), then at each level the sign-off command and the project's own checks on its
+# final netlist. The command writes its reports to $(BUILD)/signoff/mtr and $(ECO_BUILD)/signoff/mtr_tick.
 .PHONY: signoff
 
-# The release run is make signoff SIGNOFF_FLAGS="--release --record".
-signoff: handoff
+# The release run is make signoff SIGNOFF_FLAGS=--release.
+signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB)
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) \
+	  || status=$$?; \
+	$(MAKE) checks CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" CHECK_TB="$(ECO_TB)" \
+	  CHECKS_BUILD=$(ECO_BUILD)/checks VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8

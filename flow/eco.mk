@@ -7,7 +7,24 @@ ECO_DEF := $(ECO_LAYOUT)/7_eco.def
 ECO_GDS := $(ECO_LAYOUT)/7_eco.gds
 ECO_NETLIST := $(ECO_LAYOUT)/7_eco.v
 
-.PHONY: eco-patch eco-layout eco-gds
+.PHONY: eco-patch eco-layout eco-gds eco-floorplan
+
+# Floorplan of the patched netlist, for the early constraint checks
+# The constraints name scan pins, which exist only once the floorplan has swapped in the scan flops, so the
+# patched netlist goes through the release's floorplan stage in a folder of its own.
+ECO_FLOORPLAN_DEF := $(ECO_BUILD)/floorplan/2_floorplan.def
+
+$(ECO_BUILD)/floorplan/floorplan.stamp: $(ECO_SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ -t "$(LAYOUT_VERSION) threads $(LAYOUT_THREADS)" $(ECO_SYNTH_NETLIST) $(LAYOUT_COMMON) \
+	  flow/floorplan.tcl flow/pdn.tcl
+
+$(ECO_FLOORPLAN_DEF): $(ECO_BUILD)/floorplan/floorplan.stamp
+	@echo "eco: floorplan of $(ECO_SYNTH_NETLIST)"
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(ECO_SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) LAYOUT_DIR=$(@D) \
+	  $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+eco-floorplan: $(ECO_FLOORPLAN_DEF)
 
 # Patch logic
 $(ECO_BUILD)/patch/inputs.stamp: FORCE

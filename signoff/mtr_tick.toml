@@ -79,3 +79,27 @@ reason = "the lockup latch that keeps the ring-domain segment of a scan chain fr
 module = "mtr_ring_access"
 text = ["default: begin"]
 reason = "the state register holds seven encodings and is never assigned the eighth"
+
+# The ECO's own targets
+# The patch has 351 cells, and repair may add a quarter more. Nothing of the release is removed or moved, since
+# the patch overrides next states instead of replacing logic. Released cells change only flavour, on the few
+# paths next to the patch. The patch's own nets and the released nets that it joins come to about 800.
+[[goal]]
+figure = "cells_added"
+max = 440
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
