@@ -398,7 +398,8 @@ The node handles an incoming flit as follows:
   response leaves in that slot.
 
 A response carries the request's space and index, hop count 0, and for a read
-the data read. A profile index above 15 is refused with status "bad address".
+the data read. A profile index above 15 is refused with status "bad address"
+(above 16 in release 1.1, where index 16 is the tick period).
 A meter write response carries data 0. A profile write response carries in
 data[15:0] the tick at which the write took effect, and 0 above. The status
 field of an incoming request is ignored, and so are data bits [63:25] of a
@@ -481,6 +482,78 @@ reset, so a read or write whose acknowledgement the ring side sees around the
 time ``rst_n`` falls completes with the core's answer or with "core in reset".
 In both cases the order is free, and you can read the word back to learn the
 outcome.
+
+Tick period (release 1.1)
+-------------------------
+
+Release 1.1 makes the length of a tick programmable, so that a part whose
+``clk`` runs faster can keep its rates in bytes per the same time. Everything
+above holds with "64 cycles" read as "the tick's period". Release 1.0 behaves
+as release 1.1 with the period left at 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - Register
+     - ``tick_period``, 8 bits, in the ``clk`` domain. A core reset sets it
+       to 64. A ring reset leaves it.
+   * - Address
+     - Profile space (space 0), index 16. Indexes 17 to 1,023 are refused
+       with "bad address".
+   * - Read
+     - Answered at once like a profile read, with status "ok". data[7:0] is
+       the period and data[31:16] the number of the first tick that had this
+       period (0 after a core reset). The other bits are 0.
+   * - Write
+     - data[7:0] is the new period. A value from 64 to 255 with data[63:8] all
+       0 is taken, and the response carries in data[15:0] the number of the
+       first tick that has the new length, which is always the tick in
+       progress plus one. A value below 64, or any set bit in data[63:8], is
+       refused with "bad value" and changes nothing.
+   * - Effect
+     - A period written in a cycle applies to every tick that starts after
+       that cycle. The tick in progress keeps its length, so a write in the
+       last cycle of a tick applies to the very next tick.
+
+With the answer's tick ``T`` and period ``P``, ticks ``T``, ``T + 1`` and so on
+each last ``P`` cycles of ``clk``, and the ticks before ``T`` keep their
+lengths. A request accepted in a cycle carries the tick in progress in that
+cycle. Tick 0 after a core reset always lasts 64 cycles.
+
+Everything that counts in ticks is unchanged: stamps, window clocks and
+elapsed eighths, the refresh of one meter per bank per tick and the tick in a
+profile write's response. The refresh never starts in the last two cycles of a
+tick, at any period, and every word is still refreshed within 130 ticks. The
+rates of token buckets and the windows stay in ticks, so at a longer period
+each tick grants its rate over more cycles.
+
+Where a period write meets other traffic, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Requests on the request ports
+     - A period write neither stops request intake nor drains the banks.
+       ``reqP_ready`` stays as it would be. Each request is evaluated at the
+       tick of its accepting edge, whatever the period.
+   * - A refresh
+     - Unaffected. The refresh runs once per tick and never starts in a
+       tick's last two cycles.
+   * - A profile write in progress
+     - The ring takes one access at a time, so a period write waits for the
+       profile write's response and the order is that of the ring.
+   * - ``rst_n`` low or in the clear after it
+     - The period returns to 64 with first tick 0. A ring access during the
+       reset or the clear is answered "core in reset" and changes nothing.
+   * - ``ring_rst_n`` alone
+     - The period stays. A period write taken by the node shortly before
+       ``ring_rst_n`` falls may or may not be performed, and no response
+       returns for it. Read index 16 afterwards: data[31:16] tells you from
+       which tick the present period applies.
 
 Header bus
 ----------

@@ -742,6 +742,71 @@ profiles, dispatch, timebase and ring access into the spine was rejected,
 because the profiles alone did not fit and the trial route overflowed (run
 record *First placement*).
 
+In the netlist the dispatch and the eight profile read ports are mostly
+top-level cells, and the unit picture (``make units-picture``) colours every
+top-level cell like the dispatch. Traced through their fan-in and fan-out on
+the release layout, 911 cells are the dispatch, 10 of them still named
+``u_dispatch``. They lie north of the north SRAM pairs, from y = 137 to
+166 um, just south of the ingress (mean y 165 um). The queue and B1 registers
+of all eight banks lie beside them, those of banks 4 to 7 included. The block
+below the south SRAM pairs is the 4,313 cells of the profile read ports
+(mean y 36 um). Most of their outside nets come from the profile registers,
+which lie at the south edge (mean y 19 um) with the ring node and the ring
+access. No net of either group reaches a port or an SRAM, and the dispatch
+has only four flops, so its clock and scan nets hardly count. The table
+counts each net with its inserted buffers and gives its routed length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Nets to
+     - Dispatch (911 cells)
+     - Profile read ports (4,313 cells)
+   * - Own cells only
+     - 617, 6.6 mm
+     - 3,969, 32.1 mm
+   * - Ingress
+     - 297, 3.2 mm
+     - none
+   * - Ingress and banks
+     - 78, 0.8 mm
+     - none
+   * - Banks
+     - 391, 6.0 mm
+     - 541, 10.0 mm
+   * - Reorder buffers, from ingress registers
+     - 41, 1.5 mm
+     - none
+   * - Ring access
+     - 25, 0.3 mm
+     - none
+   * - Profile registers
+     - none
+     - 924, 16.8 mm
+   * - Clock and scan
+     - 8, 0.3 mm
+     - none
+
+Timed at SS on the release layout with its extracted parasitics, the worst
+path through the dispatch (from a bank's B1 register through the free-slot
+count and the dispatch to a queue entry) has 16.3 ps of slack. The worst
+through the profile read ports (from a B2 profile number to B3) has 15.2 ps,
+the worst of the block. Both sit at the 15 ps floor of leakage recovery, as do
+the update loop (15.8 ps) and the profiles' window clocks (15.3 ps). On the
+routed layout before recovery the same paths had 72.4 and 65.6 ps, while the
+update loop limited the clock at 28.1 ps and the header inputs followed at
+45.0 ps. On the 40 worst paths of each group the wires' own delay is 19 ps of
+a 1,000 ps data path for the dispatch and 30 ps for the profile read ports.
+Timed without any wire parasitics, the same paths are 118 and 176 ps shorter
+on average, which bounds what any placement could give them. A region that
+keeps the dispatch in the spine would therefore not allow a faster clock. It
+would move the dispatch about 62 um away from the ingress, and with the other
+cells in place the half-perimeter of its nets would grow from 13.3 to
+63.4 mm. Moving the response pins would not help either, because they connect
+only to the reorder buffers, whose output paths have 147 ps of slack. A
+faster clock needs a faster update loop first.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 52 12 24
@@ -850,6 +915,82 @@ keep their flavour:
 ``make leakage`` writes the cells and the TT leakage of each flavour before and
 after recovery, summed from the kit's Liberty (the average over input states
 for the standard cells).
+
+Release 1.1: tick period
+------------------------
+
+Release 1.1 adds the ``tick_period`` register of *Hemipode-MTR interface*,
+section *Tick period (release 1.1)*, as a functional ECO on the released
+routed database. Release 1.0 stays buildable as it is: the ECO changes none
+of its RTL, testbench, constraints or flow, and make still rebuilds its
+database. The RTL and testbench changes are patches in ``eco/tick_period``
+that make applies to a copy, and the level signs off as ``mtr_tick`` with the
+same limits.
+
+The timebase keeps its 6-bit prescaler, and with it every decode that the
+rest of the block reads: the tick's last cycle and the refresh window, which
+shuts in the last two cycles of a tick. A tick longer than 64 cycles holds the
+prescaler at 0 for its extra cycles, counted by an 8-bit ``stretch`` register
+that loads the period minus 64 at each tick boundary. At a boundary the load
+takes a period written in that same cycle, so the written value applies to
+the very next tick. A third register keeps the first tick of the present
+period for the ring's read. The period only grows, so the time to B2 (55
+cycles at worst) still fits in one tick and the refresh still reaches every
+word within 130 ticks.
+
+The ring access decodes index 16 of the profile space. A read is answered at
+once like a profile read. A write is checked and performed at once in the
+same state, without the freeze and drain of a profile write, since a request
+is evaluated at the tick of its accepting edge and the tick changes only at a
+boundary. The answer and its tick leave through the same held registers as
+every other answer, so the crossings are those of release 1.0.
+
+The ECO
+~~~~~~~
+
+A patch copied from the resynthesized netlist would be large. The patched
+copy is synthesized whole, and the input cones of the changed registers,
+traced back to registers, take 1,601 cells. They reach into the profile read
+ports and all eight banks, because synthesis restructures unchanged units too
+(the cell names of a bank largely match, their logic does not), so no cut
+point in those units can be matched to the released netlist. The ECO
+therefore states the change once more, as patch logic against the released
+registers, in ``eco/tick_period/patch.sv``. Release 1.0 never reaches two
+cases that release 1.1 changes: the ring access in IDLE with a request for
+index 16, and the PROFILE state with index bit 4 set. In every other case the
+released logic already computes the next state of release 1.1. The patch
+therefore takes the released next state of the 77 affected registers (state,
+acknowledge, freeze, answer status and data, prescaler) as an input and
+overrides it in these two cases, and it holds the three new registers. It is
+synthesized on its own, in RVT, to 351 cells with 32 flops.
+
+The ECO stage (``flow/eco.tcl``) reads the released database after leakage
+recovery and works as follows:
+
+#. It finds the released registers by their RTL names and connects each patch
+   input to a register's QN or to the net at its D pin, and each patch output
+   to that register's D pin.
+#. It takes out every filler and locks every released cell, so that each
+   later step places only new cells, on free sites.
+#. It puts each cell that drives a released register's D pin beside that
+   register, because the released next state often arrives late, and the
+   rest of the patch at the mean of the cells it meets. The placer then
+   legalizes the new cells on the nearest free sites.
+#. It hangs each new flop on the clock leaf and scan-enable net of the
+   nearest timebase flop, never behind a bank's clock gate, and stitches the
+   32 flops into the chain of the nearest timebase flop, after it.
+#. It routes the changed nets and repairs setup and hold on extracted wires.
+   Only new cells are sized or buffered. Released cells in the fan-in of the
+   patched registers, and within three gates after a released net that the
+   patch reads, may change flavour, which keeps their footprint, pins and
+   wires.
+#. It puts back every released filler that no new cell covers, under its own
+   name, fills the remaining gaps with new fillers and fails if any released
+   cell moved.
+
+The equivalence of the ECO netlist with the patched RTL is checked by ``make
+eco-equiv-layout``, and sign-off's ``equiv`` compares it with the synthesized
+patched copy.
 
 Sizes and margins
 -----------------
