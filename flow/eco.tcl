@@ -283,9 +283,35 @@ foreach flop $new_flops {
   lassign [$flop getLocation] x y
   set neighbour [nearest_of $timebase_flops $x $y]
   [$flop findITerm CLK] connect [pin_net $neighbour CLK]
-  [$flop findITerm SE] connect [pin_net $neighbour SE]
-  lappend touched [pin_net $neighbour CLK] [pin_net $neighbour SE]
+  lappend touched [pin_net $neighbour CLK]
 }
+
+# Give the new flops a scan-enable buffer of their own
+# The scan-enable leaves are sized for the flops they drive, and 32 more loads took a leaf past its slew
+# limit. The buffer is driven from the leaf of the timebase flop nearest the new flops.
+set sum_x 0.0
+set sum_y 0.0
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set flops_x [expr {round($sum_x / [llength $new_flops])}]
+set flops_y [expr {round($sum_y / [llength $new_flops])}]
+set neighbour [nearest_of $timebase_flops $flops_x $flops_y]
+set scan_enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] \
+  u_timebase.tick_period_patch_scan_enable]
+set is_new([$scan_enable_buffer getName]) 1
+lappend new_insts $scan_enable_buffer
+set scan_enable_net [odb::dbNet_create $block eco_tick_period_scan_enable]
+[$scan_enable_buffer findITerm A] connect [pin_net $neighbour SE]
+[$scan_enable_buffer findITerm Y] connect $scan_enable_net
+lappend touched [pin_net $neighbour SE]
+foreach flop $new_flops {
+  [$flop findITerm SE] connect $scan_enable_net
+}
+$scan_enable_buffer setLocation $flops_x $flops_y
+$scan_enable_buffer setPlacementStatus PLACED
 
 # Place the new cells on the nearest free sites
 detailed_placement
