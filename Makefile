@@ -73,7 +73,7 @@ ECO_SIGNOFF := signoff/mtr_tick.toml
 # ECO layout
 include flow/eco.mk
 
-.PHONY: eco-copy eco-synth eco-equiv eco-equiv-layout eco-bench eco-early
+.PHONY: eco-copy eco-synth eco-equiv eco-equiv-layout eco-checks eco-bench eco-early
 
 # Patched copy of the RTL and testbench
 $(ECO_BUILD)/copy.stamp: FORCE
@@ -147,6 +147,11 @@ $(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(BUILD
 	touch $@
 
 eco-equiv-layout: $(ECO_BUILD)/equiv/layout/passed
+
+# The project's own checks on the ECO netlist, the patched RTL and the patched testbench
+eco-checks: $(ECO_NETLIST) $(ECO_RTL) $(ECO_TB)
+	$(MAKE) checks CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" CHECK_TB="$(ECO_TB)" \
+	  CHECKS_BUILD=$(ECO_BUILD)/checks VT_TARGETS=$(VT_TARGETS)
 
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco-bench ci-eco-early
@@ -274,8 +279,7 @@ signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB)
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) \
 	  || status=$$?; \
-	$(MAKE) checks CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" CHECK_TB="$(ECO_TB)" \
-	  CHECKS_BUILD=$(ECO_BUILD)/checks VT_TARGETS=$(VT_TARGETS) || status=$$?; \
+	$(MAKE) eco-checks || status=$$?; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8

@@ -180,3 +180,12 @@ $(ECO_HANDOFF)/MANIFEST.txt: $(ECO_HANDOFF_FILES) $(ECO_LAYOUT)/handoff_commit.s
 	      $$(sha256sum $(ECO_HANDOFF)/$$file | cut -d' ' -f1); \
 	  done; } > $@
 	cat $@
+
+# Picture of the new cells for the run record
+# Generated into runs/ and committed with this rule as its generator.
+runs/007-eco.png: $(LAYOUT)/6_final.def $(ECO_DEF) flow/eco_picture.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/eco_picture.py -rd start=$(LAYOUT)/6_final.def -rd final=$(ECO_DEF) \
+	  -rd out=$@ -rd width=800
+
+.PHONY: eco-picture
+eco-picture: runs/007-eco.png

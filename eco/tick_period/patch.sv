@@ -55,6 +55,7 @@ module mtr_tick_period_patch (
   logic [15:0] next_tick;
   logic tick_advance;
   logic take_index;
+  logic profile_period;
   logic period_access;
   logic period_valid;
   logic period_write;
@@ -80,11 +81,13 @@ module mtr_tick_period_patch (
 
   // Decode an access to index 16
   // Release 1.0 refuses index 16 in IDLE and never reaches PROFILE with it, so the start logic stays right in
-  // every other case and only these two are overridden.
+  // every other case and only these two are overridden. The write itself ignores the core reset, as in the
+  // timebase, where the reset wins over it for the period but not for the stretch loaded in that cycle.
   assign take_index = ~core_reset & (state == IDLE) & request_live & stale_qn & space_qn & (access_index == 10'd16);
-  assign period_access = ~core_reset & (state == PROFILE) & ~index4_qn;
+  assign profile_period = (state == PROFILE) & ~index4_qn;
+  assign period_access = ~core_reset & profile_period;
   assign period_valid = data[63:8] == '0 && data[7:6] != 2'b00;
-  assign period_write = period_access & ~write_qn & period_valid;
+  assign period_write = profile_period & ~write_qn & period_valid;
 
   // Answer an access to index 16
   assign period_status = (~write_qn & ~period_valid) ? 2'd3 : 2'd0;
