@@ -405,3 +405,77 @@ says what covers it.
      - ``+test=window_rules``, meters at -12,000 with a stamp equal to, one
        behind and two behind the window number, and ring-written counts out
        of range
+
+Review of the tick period change
+--------------------------------
+
+The plan of release 1.1 (*Hemipode-MTR interface*, section *Tick period
+(release 1.1)*, and *Hemipode-MTR specification*, section *Release 1.1: tick
+period*) was reviewed in the same way before its RTL and ECO were written.
+Runs named here are those of the patched testbench at ``mtr_tick``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - moderate
+     - A write of 128 is performed in the last cycle of tick 5, and the
+       counter loads the register's old value at that edge. Tick 6 still has
+       64 cycles, but the answer says tick 6, so a model that trusts the
+       answer places every later boundary 64 cycles wrong and mispredicts
+       refills and window rolls.
+     - A written period applies to every tick that starts after the write's
+       cycle. At a boundary in that same cycle the stretch counter loads the
+       written value. The answer is always the tick in progress plus one.
+     - ``+test=hot``, 51 writes landing in the last two and the first cycle
+       of a tick, with a rate-limited meter in each bank hit around every
+       boundary, and the model's tick lengths taken from the answers
+   * - E2
+     - moderate
+     - The released layout is filled, so each new cell displaces fillers, and
+       replaced logic would be removed. ``[frozen]`` placement then fails on
+       removed cells that no exception names.
+     - Fillers come out for the ECO and go back under their own names
+       wherever no new cell stands, no released cell moves, and the patch
+       overrides next states instead of removing logic. No exception is
+       needed.
+     - Sign-off ``frozen`` at ``mtr_tick``: 0 cells removed or moved
+   * - E3
+     - moderate
+     - The nearest clock leaf to the timebase may be a bank's gated clock. A
+       period write while that bank is idle is never clocked in, though the
+       ring is answered "ok".
+     - Each new flop takes the clock leaf of the nearest timebase flop, which
+       no clock gate drives.
+     - Sign-off ``equiv`` (clock source of every register) and
+       ``+test=ranges``, writes with every bank idle, each read back
+   * - E4
+     - minor
+     - With data[63:8] ignored, a write of 320 is taken as 64, a tick five
+       times shorter than meant, with status "ok".
+     - Any set bit in data[63:8] is refused with "bad value".
+     - ``+test=ranges``, writes of 63, 64, 255, 256, 320 and of 80 with bit
+       40 set
+   * - E5
+     - minor
+     - A period write taken just before a ring reset may be performed without
+       an answer. A read gives the period but not the tick from which it
+       applies, so later ticks cannot be predicted.
+     - A read also returns in data[31:16] the first tick of the present
+       period.
+     - ``+test=ring_reset``, 24 ring resets in 0.5 ns steps after the node
+       takes a period write, each followed by a read that resynchronizes the
+       model
+
+A further case was noted without a failing sequence: the refresh's start
+window is decoded from the cycle counter. The prescaler keeps counting up and
+holds at 0 for a tick's extra cycles, so the decode of the last two cycles is
+that of release 1.0. ``+test=refresh`` runs 131 ticks at period 255 and checks
+that untouched words were refreshed within 130 ticks. A refresh start itself
+is not visible at the ports.

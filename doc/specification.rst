@@ -962,7 +962,7 @@ released logic already computes the next state of release 1.1. The patch
 therefore takes the released next state of the 77 affected registers (state,
 acknowledge, freeze, answer status and data, prescaler) as an input and
 overrides it in these two cases, and it holds the three new registers. It is
-synthesized on its own, in RVT, to 351 cells with 32 flops.
+synthesized on its own, in RVT, to 352 cells with 32 flops.
 
 The ECO stage (``flow/eco.tcl``) reads the released database after leakage
 recovery and works as follows:
