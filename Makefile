@@ -233,12 +233,22 @@ layout-missing:
 	@exit 1
 
 # Steps of continuous integration
-# make ci runs the seven steps in turn, goes on past a failed one, and fails if any failed.
-CI_STEPS := bench place equiv early floorplan eco-bench eco-early
+# make ci runs seven steps, goes on past a failed one, and fails if any failed. The ECO level's early checks
+# need nothing from the other steps and spend most of their time in a one-thread audit, so they run in the
+# background from the start and their log is printed at the end.
+CI_STEPS := bench place equiv early floorplan eco-bench
+CI_BACKGROUND_STEP := eco-early
+CI_DIR := $(BUILD)/ci
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p $(CI_DIR); \
+	echo "ci: step $(CI_BACKGROUND_STEP) runs in the background"; \
+	( start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory ci-$(CI_BACKGROUND_STEP) > $(CI_DIR)/$(CI_BACKGROUND_STEP).log 2>&1; then \
+	    echo "passed in $$((SECONDS - start)) s"; else echo "FAILED in $$((SECONDS - start)) s"; fi \
+	  > $(CI_DIR)/$(CI_BACKGROUND_STEP).verdict ) & background=$$!; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: step $$step"; start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
@@ -247,6 +257,15 @@ ci:
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: step $$step FAILED in $$((SECONDS - start)) s"; \
 	  fi; \
 	done; \
+	wait $$background; \
+	echo "ci: step $(CI_BACKGROUND_STEP), from the background"; \
+	cat $(CI_DIR)/$(CI_BACKGROUND_STEP).log; \
+	verdict=$$(cat $(CI_DIR)/$(CI_BACKGROUND_STEP).verdict 2>/dev/null || echo "FAILED without a verdict"); \
+	echo "ci: step $(CI_BACKGROUND_STEP) $$verdict"; \
+	case $$verdict in \
+	  passed*) passed=$$((passed + 1));; \
+	  *) failed=$$((failed + 1)); failures="$$failures $(CI_BACKGROUND_STEP)";; \
+	esac; \
 	echo "ci: failed steps:$${failures:- none}"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -269,17 +288,24 @@ ci-eco-early: eco-early
 
 # Whole sign-off
 # Every stage from synthesis to the GDS and the hand-off views of both levels, release 1.0 (mtr) and the tick
-# period ECO on it (mtr_tick), then at each level the sign-off command and the project's own checks on its
-# final netlist. The command writes its reports to $(BUILD)/signoff/mtr and $(ECO_BUILD)/signoff/mtr_tick.
+# period ECO on it (mtr_tick), then the sign-off command at each level and the project's own checks on each
+# final netlist. The two sign-off runs go side by side, since each spends most of its time in a one-thread
+# audit of the constraints, and their logs are printed when both have ended. The command writes its reports to
+# $(BUILD)/signoff/mtr and $(ECO_BUILD)/signoff/mtr_tick.
 .PHONY: signoff
 
 # The release run is make signoff SIGNOFF_FLAGS=--release.
 signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB)
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) || status=$$?; \
-	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
+	mkdir -p $(BUILD)/signoff $(ECO_BUILD)/signoff
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff/mtr.log 2>&1 & mtr_run=$$!; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) \
-	  || status=$$?; \
+	  > $(ECO_BUILD)/signoff/mtr_tick.log 2>&1 & tick_run=$$!; \
+	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	$(MAKE) eco-checks || status=$$?; \
+	wait $$mtr_run || status=$$?; \
+	wait $$tick_run || status=$$?; \
+	cat $(BUILD)/signoff/mtr.log $(ECO_BUILD)/signoff/mtr_tick.log; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8
