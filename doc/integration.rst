@@ -343,6 +343,56 @@ These are the figures of the release run, the whole sign-off of commit
 The clock arrivals are what the chip's tree must balance to, because the port
 budgets count from them (section Port timing).
 
+Release 1.1
+-----------
+
+Release 1.1 (level ``mtr_tick``) adds the tick period register of *Hemipode-MTR
+interface*, section *Tick period (release 1.1)*. It is a functional ECO on the
+routed database of release 1.0, so the outline, every pin, the supply mesh and
+the port timing arcs are those of release 1.0, and the readback check passes
+against the same port list. Only the layout inside changes: 379 cells are
+added on free sites, 20 cells change flavour, and no cell moves.
+
+``make eco-handoff`` collects the views of the ECO database in
+``build/eco/tick_period/handoff``, with the same files as the release 1.0
+folder. ``leakage_start.txt`` and ``leakage_eco.txt`` there give the cells and
+TT leakage by flavour before and after the ECO, and ``eco_change.rpt`` the
+stage's own count. The manifest names the commit.
+
+Chain 8 is 32 flops longer than in release 1.0. The chains hold 1,151 to
+1,184 flops, so a tester program must shift at least 1,184 cycles, against
+1,152 before. ``scan_chains.txt`` in the folder gives the order.
+
+These are the figures of the recording run of the sign-off at ``mtr_tick`` on
+commit ``127f96a`` (run record *Tick period as a functional ECO (release
+1.1)*). The figures that the table above gives for release 1.0 and that are
+not listed here are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Value
+   * - Setup at SS, worst slack
+     - +13.8 ps (functional), +4,648 ps (shift)
+   * - Hold at FF, worst slack
+     - +7.1 ps in both modes
+   * - Mean clock arrival at the registers, ``clk`` (SS, TT, FF)
+     - 255, 188 and 151 ps
+   * - Mean clock arrival at the registers, ``ring_clk`` (SS, TT, FF)
+     - 265, 195 and 155 ps
+   * - Power on the workload at TT
+     - 92.2 mW, of which 54.4 mW in the SRAM models
+   * - Static IR drop at TT
+     - 1.70% on ``VDD``
+   * - Standard cells
+     - 87,042, besides the 8 SRAMs, 55.7% of the core
+   * - Vt mix
+     - SLVT 3.1%, LVT 11.9%, RVT 85.0%
+   * - TT leakage of the standard cells
+     - 70.7 uW
+
 What is estimated
 -----------------
 

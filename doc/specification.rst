@@ -988,9 +988,11 @@ recovery and works as follows:
    name, fills the remaining gaps with new fillers and fails if any released
    cell moved.
 
-The equivalence of the ECO netlist with the patched RTL is checked by ``make
-eco-equiv-layout``, and sign-off's ``equiv`` compares it with the synthesized
-patched copy.
+Sign-off's ``equiv`` compares the ECO netlist register by register with the
+synthesized patched copy, and its ``rtl`` check with the patched RTL. The
+project's own equivalence job, which proves the placed netlist of release 1.0,
+does not conclude on the ECO netlist (run record *Tick period as a functional
+ECO (release 1.1)*).
 
 Sizes and margins
 -----------------

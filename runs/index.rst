@@ -159,3 +159,23 @@ column.
      - 0
      - 13,443 (placed, sign-off)
      - `Hold margin, recovery as an ECO and release 1.0 <006-hold-margin-and-release.rst>`__
+   * - Tick period ECO, first five runs of the stage (patch far from its registers, released cells free in repair, locked cells not swapped, shared scan enable, period write gated by the reset)
+     - ``844d501`` to ``a50e4ef``
+     - ECO stage, routed and extracted
+     - -81.8, -16.3, -14.9, +6.1, +2.9 (flow)
+     - -1,670 to 0
+     - +7.2 to +8.0 (flow)
+     - 0
+     - 0
+     - 15,858 (ECO, flow)
+     - `Tick period as a functional ECO (release 1.1) <007-tick-period-eco.rst>`__
+   * - Tick period ECO, release 1.1 layout
+     - ``127f96a``
+     - ECO stage, GDS, whole sign-off at ``mtr_tick`` (SIGNOFF PASS, 29 passed)
+     - +13.8 (sign-off), +3.3 (flow)
+     - 0
+     - +7.1 (sign-off), +8.0 (flow)
+     - 0
+     - 0
+     - 13,486 (placed, sign-off)
+     - `Tick period as a functional ECO (release 1.1) <007-tick-period-eco.rst>`__

@@ -6,15 +6,54 @@ meters for one group of four ingress pipelines, at up to four updates per cycle
 on a 900 MHz core clock. Eight banks each hold 128 meter words in a two-port
 128x64 SRAM, sixteen profiles sit in flops, and the chip's register ring reads
 and writes both on its own clock. The parser's 512-bit header bus crosses the
-block on two register stages.
+block on two register stages. Release 1.1 adds a programmable tick period,
+made as a functional ECO on the routed database of release 1.0 and signed off
+as the level `mtr_tick`.
 
 <img src="doc/units.png" alt="Placement by unit" width="440">
 
-The picture shows the final placement with each unit in its own colour. The
-header stages stand in columns at the west and east edges, the reorder buffers
-along the north edge, and the eight banks around their four SRAM pairs. The
-profiles lie along the south edge, and the top-level dispatch logic and the
-ring units stand between the two lower SRAM pairs. `make units-picture` draws it from the final DEF.
+The picture shows the final placement of release 1.0 with each unit in its
+own colour. The header stages stand in columns at the west and east edges, the
+reorder buffers along the north edge, and the eight banks around their four
+SRAM pairs. The profiles lie along the south edge with the ring units. The
+picture colours every top-level cell like the dispatch: the block below the
+south SRAM pairs is the profile read ports, which synthesis left at the top
+level, and the dispatch itself lies north of the north pairs, under the
+ingress (the specification's floorplan section gives the nets). `make
+units-picture` draws it from the final DEF.
+
+## Release 1.1
+
+Release 1.1 adds the `tick_period` register: index 16 of the ring's profile
+space sets how many cycles of `clk` a tick lasts, from 64 (the reset value and
+release 1.0's fixed length) to 255. The interface's section *Tick period
+(release 1.1)* gives its behaviour, and the specification's section *Release
+1.1: tick period* the design and the ECO. It is a functional ECO on the routed
+database of release 1.0, which make still rebuilds unchanged: the RTL and
+testbench changes are patches in `eco/tick_period/`, and `flow/eco.tcl`
+changes the released database, adding 379 cells and moving none. Run 007 gives
+the record. The level `mtr_tick` has the same limits as `mtr`.
+
+A recording run of the sign-off command on commit `127f96a` gives **SIGNOFF
+PASS** at `mtr_tick` (29 checks passed, `[frozen]` and the ECO's goals among
+them) and wrote its figures to `runs/signoff.csv`. The release run of `make
+signoff SIGNOFF_FLAGS=--release`, which rebuilds both levels from a clean
+clone, has not yet been run for release 1.1, so release 1.1 is not yet
+released.
+
+| Target at `mtr_tick` | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at `mtr_tick` | recording run: SIGNOFF PASS, 29 checks passed | recording run, `127f96a` |
+| Core clock, setup at SS with 5% OCV | 1.111 ns, 33 ps uncertainty | +13.8 ps worst slack (func), +4,648 ps (shift); +22.4 and +4,649 ps in release 1.0 | sign-off `127f96a` |
+| Hold at FF | 8 ps uncertainty | +7.1 ps worst slack in both modes, as in release 1.0 | sign-off `127f96a` |
+| Tick period | 64 to 255 cycles, 64 after a core reset, kept through a ring reset | as specified; the twelve bench runs check range, answers, boundaries and both resets | testbench at `mtr_tick`, sign-off `127f96a` |
+| ECO, `[frozen]` against the released `6_final.def` | placement, pins, pin order and outline kept | 379 cells added, 0 removed, 6 resized (flavour only), 0 moved, 785 nets rerouted; no exception | sign-off `frozen` and `goals`, `127f96a` |
+| Cells | reported | 87,042 standard cells and 8 SRAMs; 379 added to release 1.0: 352 patch cells (32 flops), a scan-enable buffer and 26 repair cells | sign-off `127f96a`, run 007 |
+| Scan shift | 16 chains within 10% | 16 chains of 1,151 to 1,184 flops (chain 8 took the 32 new flops); shift simulation passes | own checks, `127f96a` |
+| Vt mix, TT leakage | SLVT at most 35%, RVT at least 30% | SLVT 3.1%, LVT 11.9%, RVT 85.0%; 70.7 uW (70.3 uW in release 1.0) | own checks and `make eco-handoff`, `127f96a` |
+| Throughput, latency | at least 3,500 per 1,000 cycles, at most 14 cycles | 3,538 and 11, measured at the default period | testbench at `mtr_tick`, sign-off `127f96a` |
+| Static IR drop, power | at most 2% per rail; reported | 1.70% on VDD; 92.2 mW on the workload at TT | sign-off `127f96a` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% of lines, 99.6% of branches; 27 of 30, 15 of 20, no survivor in the new logic | sign-off `127f96a` |
 
 ## Release 1.0
 
@@ -51,32 +90,58 @@ and run 006 gives the release.
 
 ## Status
 
-The block is **signed off** at release 1.0. Closed with this release:
+Release 1.0 is **signed off** at `mtr`. Release 1.1 has passed a whole
+recording run of the sign-off at `mtr_tick`, and its release run is still to
+come. The testbench changes of release 1.1's findings were run again at `mtr`
+(bench, coverage, mutants and gatesim), with the same figures as before.
 
-- The throughput goal, which the limits now set at 3,500 for the chosen queue
-  depth of 2, and the die-area goal of the fixed outline.
-- A wider hold margin (8 ps on extracted wires), so that hold at FF is met by
-  7.1 ps at sign-off, where it was 2.2 ps.
-- Leakage recovery checked by the sign-off as an ECO on the routed layout.
-- The hand-off views in one folder with a manifest and a readback check.
+Closed since release 1.0:
+
+- The tick period of release 1.1, as a functional ECO with its own sign-off
+  configuration, `[frozen]` table and targets, its hand-off views
+  (`make eco-handoff`) and its tests in the patched testbench.
+- A bench run that fails, or names an unknown test, now ends with exit
+  status 1 in both simulators.
+- `profile_drain` now saturates each bank in turn while the profile write
+  arrives, and fails when the write waits for the queues and pipes of only
+  some banks.
+- `make check-window-wrap` drives a one-tick window and a token bucket through
+  more than 65,536 windows and ticks against the model, and fails with bit 13
+  of the window number held at 0. `make check-clock-gates` checks with probes
+  that each bank's pipe clock stops while the pipe is idle and `scan_en` is
+  low, and fails with bank 6's gate held open. Both run in `make checks`.
+- The floorplan section of the specification now names the nets that place
+  the dispatch and the profile read ports, and what a region or a pin change
+  would gain.
 
 Open or worth knowing, none of which the sign-off judges:
 
-- Eight mutants survive the testbench in the sign-off's draw (a reset
-  synchronizer's first stage, two clock-gate pins, the refresh scheduling, a
-  window-number bit reached only after 8,192 windows, and write lanes 2 and 3,
-  which queue depth 2 never uses). Run 005's record gives the reason for each.
-- The `profile_drain` run does not catch a profile write that drains only some
-  bank queues, because the write also waits for every bank to go idle.
-- The reset-view assertion needs probes inside the design, so it runs in
-  `make check-reset-views` and not in the sign-off's bench.
+- Eight mutants survive the testbench in the sign-off's draw at `mtr`, and
+  the same eight at `mtr_tick`, none in the new logic (a reset synchronizer's
+  first stage, two clock-gate pins, the refresh scheduling, a window-number
+  bit, and write lanes 2 and 3). Run 005's record gives the reason for each.
+  The window-number bit and the clock gate's test enable are now caught by
+  the two checks above, which can reach inside the design.
+- Write lanes 2 and 3, which queue depth 2 never uses, still hold 506 cells of
+  the synthesized netlist that would go if the netlist knew every queue count
+  to stay at 0 to 2 (40 in each bank and 186 outside the banks), and they
+  make 2,168 more cells in the banks wider than needed (`make write-lanes`).
+  The RTL of release 1.0 stays as it is.
+- A profile write that skips only the queue wait of some banks cannot be seen
+  at the ports, because each bank's idle, which the write also waits for,
+  includes its queue.
+- The reset-view and clock-gate assertions need probes inside the design, so
+  they run in `make checks` and not in the sign-off's bench.
+- A refresh start is not visible at the ports, so the rule that no refresh
+  starts in a tick's last two cycles is held by the design (the prescaler's
+  decode is that of release 1.0) and not by a test at other periods.
 - The lowest of eight workload seeds clears the throughput bar by 0.4% (3,515).
 - The SRAM has a typical-only model, so timing, power and IR drop at its pins
   are estimates.
 - The header bus's stage-to-stage wires are left to the router and are not
   forced onto M6.
 - The sign-off command's audit of the constraints runs on one thread for about
-  95 minutes at this size, so `signoff/mtr.toml` sets `patience = 6`.
+  95 minutes at this size, so both configurations set `patience = 6`.
 
 ## Building
 
@@ -89,12 +154,14 @@ link to a folder with room for a few GB before you start.
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the testbench with coverage and mutants, the flow through
 placement, the equivalence of the placed netlist, the early constraint checks
-and the floorplan check, goes on past a failed step, and fails if any step
-failed. It takes 13 to 14 minutes.
+and the floorplan check at `mtr`, then the testbench and the early constraint
+checks at `mtr_tick`, goes on past a failed step, and fails if any step
+failed. From a clean clone it took 14 minutes 23 seconds on commit
+`30e20ba`, with a sign-off run sharing the machine.
 
 | Command | What it builds |
 |---|---|
-| `make ci` | the five steps of continuous integration |
+| `make ci` | the seven steps of continuous integration |
 | `make synth` | the synthesized netlist, with cell counts by unit |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final` | clock trees, routing, leakage recovery, the final DEF, netlist and GDS |
@@ -104,19 +171,28 @@ failed. It takes 13 to 14 minutes.
 | `make bench` | the testbench, coverage and mutants under the sign-off command |
 | `make workload-seeds` | the workload figure on seeds 1 to 8 |
 | `make early` | the sign-off command's constraint checks on the placed DEF |
-| `make checks` | the project's own checks (scan shift, four-state, reset views, header stages, threshold mix) |
+| `make checks` | the project's own checks (scan shift, four-state, reset views, header stages, threshold mix, window wrap, clock gates) |
 | `make check-cases` | each own check on a planted fault, which it must fail |
 | `make units-picture` | the picture above, from the final DEF |
-| `make signoff` | everything from synthesis to the hand-off views, then the whole sign-off and the own checks |
+| `make eco-layout` | the tick period ECO on the released database (`build/eco/tick_period/layout`), after the patched copy of the RTL and testbench (`make eco-copy`) and the patch logic |
+| `make eco-handoff` | the hand-off views of the ECO database in `build/eco/tick_period/handoff` with a manifest and the readback check |
+| `make eco-equiv`, `make eco-equiv-layout` | equivalence of the synthesized patched copy and of the ECO netlist with the patched RTL |
+| `make eco-bench`, `make eco-early` | the testbench, coverage and mutants at `mtr_tick`, and the early constraint checks on the patched floorplan |
+| `make eco-checks` | the own checks on the ECO netlist, the patched RTL and the patched testbench |
+| `make write-lanes` | the cells that write lanes 2 and 3 keep in the synthesized netlist (needs the `z3` solver) |
+| `make signoff` | everything from synthesis to the hand-off views of both levels, then at `mtr` and `mtr_tick` the whole sign-off and the own checks |
 
 `make signoff` from a clean clone, with `build/` linked to an empty folder,
-took 2 hours 10 minutes on 15 cores for the release run of `1a27948`: 13
-minutes from synthesis to the hand-off views, 1 hour 56 minutes for the
-sign-off command (whose constraint audit runs on one thread for about 95 of
-them) and 1 minute for the own checks. `SIGNOFF_JOBS` defaults to 8, and a
-recording run shared the machine for the first 90 minutes. The release run is
-`make signoff SIGNOFF_FLAGS=--release`. The sign-off command records its
-figures only in a run of its own (`signoff run signoff/mtr.toml --record`).
+builds both levels and signs them off one after the other. For release 1.0
+alone (`1a27948`) it took 2 hours 10 minutes on 15 cores: 13 minutes from
+synthesis to the hand-off views, 1 hour 56 minutes for the sign-off command
+(whose constraint audit runs on one thread for about 95 of them) and 1 minute
+for the own checks. The ECO level adds about 3 minutes for the patch logic and
+the ECO stage, 2 minutes for its hand-off views, a whole sign-off of its own
+(1 hour 44 minutes in the recording run on `127f96a`) and 3 minutes of own
+checks. `SIGNOFF_JOBS` defaults to 8. The release run is `make signoff
+SIGNOFF_FLAGS=--release`. The sign-off command records its figures only in a
+run of its own (`signoff run signoff/mtr_tick.toml --record`).
 
 ## Documents
 
@@ -124,6 +200,6 @@ figures only in a run of its own (`signoff run signoff/mtr.toml --record`).
 |---|---|
 | [Specification](doc/specification.rst) | units, pipeline, floorplan, clocking, sizes and margins |
 | [Interface](doc/interface.rst) | ports, meter and profile formats, update rules, ring, resets |
-| [Design review](doc/design_review.rst) | the review of the plan and of the interface, with the tests that cover each finding |
-| [Integration notes](doc/integration.rst) | what the chip team needs to place and connect the block |
+| [Design review](doc/design_review.rst) | the review of the plan, of the interface and of the tick period change, with the tests that cover each finding |
+| [Integration notes](doc/integration.rst) | what the chip team needs to place and connect the block, for both releases |
 | [Runs](runs/index.rst) | every run that decided something, with its record |
