@@ -299,5 +299,10 @@ What failed or went unchecked
 - A refresh start is not visible at the ports, so the rule that no refresh
   starts in a tick's last two cycles is held by the design, whose decode is
   that of release 1.0, and not by a test at longer periods.
-- ``make signoff`` with the release flags, which rebuilds both levels from a
-  clean clone, has not been run for release 1.1 at the time of this record.
+- The first release run of ``make signoff`` (on ``73a2b13``) ran both levels'
+  sign-offs side by side at 8 jobs each. In their timing checks twelve timer
+  sessions and the two sign-off processes took the machine's 47 GB, and the
+  kernel stopped both sign-off processes (exit 137) after ``coverage``. The
+  Makefile now runs the own checks first and gives each sign-off 3 jobs.
+- The second release run, on ``3815d4f`` from a clean clone, had not ended
+  when this record was last written.

@@ -38,8 +38,9 @@ A recording run of the sign-off command on commit `127f96a` gives **SIGNOFF
 PASS** at `mtr_tick` (29 checks passed, `[frozen]` and the ECO's goals among
 them) and wrote its figures to `runs/signoff.csv`. The release run of `make
 signoff SIGNOFF_FLAGS=--release`, which rebuilds both levels from a clean
-clone, has not yet been run for release 1.1, so release 1.1 is not yet
-released.
+clone, has not yet passed for release 1.1, so release 1.1 is not yet
+released. Its first attempt ran out of memory with both sign-offs at 8 jobs
+(run 007), and `make signoff` now gives each 3.
 
 | Target at `mtr_tick` | Specification | Measured | Run |
 |---|---|---|---|
@@ -183,14 +184,16 @@ failed. From a clean clone it took 14 minutes 23 seconds on commit
 | `make signoff` | everything from synthesis to the hand-off views of both levels, then at `mtr` and `mtr_tick` the whole sign-off and the own checks |
 
 `make signoff` from a clean clone, with `build/` linked to an empty folder,
-builds both levels and signs them off one after the other. For release 1.0
-alone (`1a27948`) it took 2 hours 10 minutes on 15 cores: 13 minutes from
+builds both levels and runs their sign-offs side by side, each spending most
+of its time in a one-thread audit of the constraints. For release 1.0 alone
+(`1a27948`) it took 2 hours 10 minutes on 15 cores: 13 minutes from
 synthesis to the hand-off views, 1 hour 56 minutes for the sign-off command
 (whose constraint audit runs on one thread for about 95 of them) and 1 minute
 for the own checks. The ECO level adds about 3 minutes for the patch logic and
 the ECO stage, 2 minutes for its hand-off views, a whole sign-off of its own
 (1 hour 44 minutes in the recording run on `127f96a`) and 3 minutes of own
-checks. `SIGNOFF_JOBS` defaults to 8. The release run is `make signoff
+checks. `SIGNOFF_JOBS` defaults to 3 for each of the two sign-offs, which run
+side by side. The release run is `make signoff
 SIGNOFF_FLAGS=--release`. The sign-off command records its figures only in a
 run of its own (`signoff run signoff/mtr_tick.toml --record`).
 
