@@ -304,5 +304,14 @@ What failed or went unchecked
   sessions and the two sign-off processes took the machine's 47 GB, and the
   kernel stopped both sign-off processes (exit 137) after ``coverage``. The
   Makefile now runs the own checks first and gives each sign-off 3 jobs.
-- The second release run, on ``3815d4f`` from a clean clone, had not ended
-  when this record was last written.
+- The second release run, on ``3815d4f`` from a clean clone with ``build/``
+  linked to an empty folder, rebuilt release 1.0's ``6_final.def`` with the
+  SHA-256 ``515a5d94...`` of ``b525da6`` and the ECO's ``7_eco.def`` identical
+  to the recorded one, and the own checks passed at both levels. Both
+  sign-offs had passed 23 checks each with none failed (``frozen``,
+  ``equiv``, ``rtl``, ``slack``, ``electrical``, ``drc``, ``lvs``, ``gatesim``
+  and ``mutants`` among them) when the session ended during the constraint
+  audit of the shift mode, 3 hours after the start. With 3 jobs a sign-off
+  audits its two modes one after the other (89 minutes for the functional
+  mode), where the recording run at 8 jobs audited them side by side. The
+  release run is therefore still open.
