@@ -308,7 +308,7 @@ What failed or went unchecked
   linked to an empty folder, rebuilt release 1.0's ``6_final.def`` with the
   SHA-256 ``515a5d94...`` of ``b525da6`` and the ECO's ``7_eco.def`` identical
   to the recorded one, and the own checks passed at both levels. Both
-  sign-offs had passed 23 checks each with none failed (``frozen``,
+  sign-offs had passed 24 checks each with none failed (``frozen``,
   ``equiv``, ``rtl``, ``slack``, ``electrical``, ``drc``, ``lvs``, ``gatesim``
   and ``mutants`` among them) when the session ended during the constraint
   audit of the shift mode, 3 hours after the start. With 3 jobs a sign-off

@@ -41,7 +41,7 @@ signoff SIGNOFF_FLAGS=--release`, which rebuilds both levels from a clean
 clone, has not yet passed for release 1.1, so release 1.1 is not yet
 released. Its first attempt ran out of memory with both sign-offs at 8 jobs
 (run 007), and `make signoff` now gives each 3. The second, on `3815d4f`,
-rebuilt both layouts exactly, passed the own checks at both levels and 23
+rebuilt both layouts exactly, passed the own checks at both levels and 24
 checks at each level with none failed, and had not ended its constraint audit
 of the shift mode when the session stopped, because at 3 jobs the two modes
 are audited one after the other.
