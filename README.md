@@ -121,6 +121,11 @@ Closed since release 1.0:
 
 Open or worth knowing, none of which the sign-off judges:
 
+- The project's own equivalence job on the ECO netlist (`make
+  eco-equiv-layout`) ends INCONCLUSIVE, also with both resets named, and
+  stands in `signoff/pending`. Sign-off's `equiv` and `rtl` pass at
+  `mtr_tick` (run 007).
+
 - Eight mutants survive the testbench in the sign-off's draw at `mtr`, and
   the same eight at `mtr_tick`, none in the new logic (a reset synchronizer's
   first stage, two clock-gate pins, the refresh scheduling, a window-number
