@@ -289,10 +289,10 @@ ci-eco-early: eco-early
 # Whole sign-off
 # Every stage from synthesis to the GDS and the hand-off views of both levels, release 1.0 (mtr) and the tick
 # period ECO on it (mtr_tick), then the project's own checks on each final netlist and the sign-off command at
-# each level. The two sign-off runs go side by side, since each spends most of its time in a one-thread audit
-# of the constraints, and their logs are printed when both have ended. At 8 jobs each they ran out of the
-# machine's 47 GB in their timing checks, so each takes 3. The command writes its reports to
-# $(BUILD)/signoff/mtr and $(ECO_BUILD)/signoff/mtr_tick.
+# each level. The two sign-off runs go one after the other at 8 jobs each, so that each level audits the
+# constraints of both modes side by side: two runs side by side at 8 jobs each ran out of the machine's 47 GB
+# in their timing checks, and at 3 jobs each a level audited its two modes one after the other. The command
+# writes its reports to $(BUILD)/signoff/mtr and $(ECO_BUILD)/signoff/mtr_tick, and the logs beside them.
 .PHONY: signoff
 
 # The release run is make signoff SIGNOFF_FLAGS=--release.
@@ -301,15 +301,12 @@ signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB)
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	$(MAKE) eco-checks || status=$$?; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) \
-	  > $(BUILD)/signoff/mtr.log 2>&1 & mtr_run=$$!; \
+	  2>&1 | tee $(BUILD)/signoff/mtr.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) \
-	  > $(ECO_BUILD)/signoff/mtr_tick.log 2>&1 & tick_run=$$!; \
-	wait $$mtr_run || status=$$?; \
-	wait $$tick_run || status=$$?; \
-	cat $(BUILD)/signoff/mtr.log $(ECO_BUILD)/signoff/mtr_tick.log; \
+	  2>&1 | tee $(ECO_BUILD)/signoff/mtr_tick.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $${status:-0}
 
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 clean:

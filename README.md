@@ -193,16 +193,18 @@ failed. From a clean clone it took 14 minutes 23 seconds on commit
 | `make signoff` | everything from synthesis to the hand-off views of both levels, then at `mtr` and `mtr_tick` the whole sign-off and the own checks |
 
 `make signoff` from a clean clone, with `build/` linked to an empty folder,
-builds both levels and runs their sign-offs side by side, each spending most
-of its time in a one-thread audit of the constraints. For release 1.0 alone
+builds both levels and runs their sign-offs one after the other, at
+`SIGNOFF_JOBS` (default 8) jobs each, so that each level audits the
+constraints of its two modes side by side. For release 1.0 alone
 (`1a27948`) it took 2 hours 10 minutes on 15 cores: 13 minutes from
 synthesis to the hand-off views, 1 hour 56 minutes for the sign-off command
-(whose constraint audit runs on one thread for about 95 of them) and 1 minute
-for the own checks. The ECO level adds about 3 minutes for the patch logic and
-the ECO stage, 2 minutes for its hand-off views, a whole sign-off of its own
-(1 hour 44 minutes in the recording run on `127f96a`) and 3 minutes of own
-checks. `SIGNOFF_JOBS` defaults to 3 for each of the two sign-offs, which run
-side by side. The release run is `make signoff
+(whose constraint audit runs on one thread a mode for about 95 of them) and 1
+minute for the own checks. The ECO level adds about 3 minutes for the patch
+logic and the ECO stage, 2 minutes for its hand-off views, a whole sign-off of
+its own (1 hour 44 minutes in the recording run on `127f96a`) and 3 minutes of
+own checks. Two sign-offs side by side at 8 jobs each ran out of the
+machine's 47 GB, and at 3 jobs each a level audits its modes one after the
+other, which is slower than running the levels in turn (run 007). The release run is `make signoff
 SIGNOFF_FLAGS=--release`. The sign-off command records its figures only in a
 run of its own (`signoff run signoff/mtr_tick.toml --record`).
 
