@@ -50,11 +50,12 @@ gatesyn ref --top mtr $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach port,$(2)
 endef
 
 # Equivalence job
-# $(call equiv_job,DIR,EXTRA): the common job with the libraries copied beside it and any extra keys.
+# $(call equiv_job,DIR,EXTRA[,JOB]): the common job (tools/equiv.yaml, netlist against the RTL, unless JOB names
+# another) with the libraries copied beside it and any extra keys.
 define equiv_job
 mkdir -p $(1)/in/lib
 cp $(SS_LIBS) $(1)/in/lib/
-{ cat tools/equiv.yaml; \
+{ cat $(or $(3),tools/equiv.yaml); \
   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(notdir $(SS_LIBS)),'in/lib/$(lib)'))]"; \
   echo "threads: $(EQUIV_THREADS)"; \
   $(if $(2),echo "$(2)";) } > $(1)/job.yaml
@@ -71,5 +72,14 @@ endef
 # and pass only on exit 0.
 define check_equivalence
 cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
+# Planted difference
+# $(call check_difference,DIR): pass only if the equivalence job does not pass (any exit but 0). With registers
+# free, a changed gate can end with no relation between the registers (exit 2) rather than a difference
+# (exit 1); either is a failed job, which is what the planted case has to show.
+define check_difference
+cd $$(realpath $(1)) && { status=0; eqcheck --config job.yaml || status=$$?; \
+  echo "equivalence exit status $$status"; test $$status -ne 0; }
 endef
 
