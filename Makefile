@@ -73,7 +73,8 @@ ECO_SIGNOFF := signoff/mtr_tick.toml
 # ECO layout
 include flow/eco.mk
 
-.PHONY: eco-copy eco-synth eco-equiv eco-equiv-layout eco-checks eco-bench eco-early
+.PHONY: eco-copy eco-synth eco-equiv eco-equiv-layout eco-equiv-layout-rtl case-eco-equiv-patch-gate
+.PHONY: eco-checks eco-bench eco-early
 
 # Patched copy of the RTL and testbench
 $(ECO_BUILD)/copy.stamp: FORCE
@@ -127,15 +128,53 @@ eco-bench: $(ECO_RTL) $(ECO_TB)
 eco-early: $(ECO_FLOORPLAN_DEF)
 	signoff run $(ECO_SIGNOFF) --early $(ECO_FLOORPLAN_DEF) --out $(ECO_BUILD)/signoff/early
 
-# Equivalence of the ECO netlist against the patched RTL
-# As for the placed netlist, the scan outputs are taken off both sides and scan enable is held low. Nearly all
-# of the ECO netlist is the release's, so the hints are those of the release's synthesis.
-$(ECO_BUILD)/equiv/layout/inputs.stamp: $(ECO_NETLIST) $(ECO_RTL) FORCE
+# Equivalence of the ECO netlist against the patched RTL, in two steps
+# The ECO netlist is release 1.0's synthesis with patch logic, and the inner stages of neither synthesis lead
+# from the patched RTL to it, so the proof goes through the synthesized patched copy: eco-equiv proves the copy
+# against the patched RTL, and this job the ECO netlist against the copy. Both jobs are in mode replace, where
+# every power-up of the candidate acts as one of the golden, so every power-up of the ECO netlist acts as one
+# of the patched RTL. As for the placed netlist, the scan outputs are taken off both netlists and scan enable
+# is held low.
+$(ECO_BUILD)/equiv/layout/inputs.stamp: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tools/equiv_netlist.yaml \
+	  scripts/remove_port.tcl
+
+$(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(ECO_BUILD)/equiv/synth/passed
+	@echo "eco: equivalence of $(ECO_NETLIST) against the synthesized patched copy $(ECO_SYNTH_NETLIST)"
+	rm -rf $(@D)/in $@
+	$(call clear_equivalence,$(@D))
+	mkdir -p $(@D)/in
+	tclsh scripts/remove_port.tcl $(ECO_SYNTH_NETLIST) scan_out $(@D)/in/golden.v
+	tclsh scripts/remove_port.tcl $(ECO_NETLIST) scan_out $(@D)/in/netlist.v
+	$(call equiv_job,$(@D),constants: {scan_en: 0},tools/equiv_netlist.yaml)
+	$(call check_equivalence,$(@D))
+	touch $@
+
+eco-equiv-layout: $(ECO_BUILD)/equiv/layout/passed
+
+# The same job fails on a patch gate of the ECO netlist changed from NAND to AND.
+case-eco-equiv-patch-gate: BAD = $(ECO_BUILD)/equiv/case_patch_gate
+case-eco-equiv-patch-gate: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tests/cases/eco_patch_gate.sed
+	rm -rf $(BAD)/in
+	$(call clear_equivalence,$(BAD))
+	mkdir -p $(BAD)/in
+	sed -f tests/cases/eco_patch_gate.sed $(ECO_NETLIST) > $(BAD)/bad.v
+	test "$$(diff $(ECO_NETLIST) $(BAD)/bad.v | grep -c '^>')" -eq 1
+	tclsh scripts/remove_port.tcl $(ECO_SYNTH_NETLIST) scan_out $(BAD)/in/golden.v
+	tclsh scripts/remove_port.tcl $(BAD)/bad.v scan_out $(BAD)/in/netlist.v
+	$(call equiv_job,$(BAD),constants: {scan_en: 0},tools/equiv_netlist.yaml)
+	$(call check_difference,$(BAD))
+
+# The one-step job against the patched RTL, kept as a listed miss: with the hints of release 1.0's synthesis
+# (nearly all of the ECO netlist is the release's) or of the patched copy's, the checker finds no relation
+# between the registers and ends with no answer.
+$(ECO_BUILD)/equiv/layout_rtl/inputs.stamp: $(ECO_NETLIST) $(ECO_RTL) FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp $@ -t "$(EQUIV_VERSION)" $(ECO_NETLIST) $(ECO_RTL) tools/equiv.yaml scripts/remove_port.tcl
 
-$(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(BUILD)/synth/mtr.v
-	@echo "eco: equivalence of $(ECO_NETLIST) against the patched RTL"
+$(ECO_BUILD)/equiv/layout_rtl/passed: $(ECO_BUILD)/equiv/layout_rtl/inputs.stamp $(BUILD)/synth/mtr.v
+	@echo "eco: one-step equivalence of $(ECO_NETLIST) against the patched RTL"
 	rm -rf $(@D)/in $@
 	$(call clear_equivalence,$(@D))
 	mkdir -p $(@D)/in
@@ -146,7 +185,7 @@ $(ECO_BUILD)/equiv/layout/passed: $(ECO_BUILD)/equiv/layout/inputs.stamp $(BUILD
 	$(call check_equivalence,$(@D))
 	touch $@
 
-eco-equiv-layout: $(ECO_BUILD)/equiv/layout/passed
+eco-equiv-layout-rtl: $(ECO_BUILD)/equiv/layout_rtl/passed
 
 # The project's own checks on the ECO netlist, the patched RTL and the patched testbench
 eco-checks: $(ECO_NETLIST) $(ECO_RTL) $(ECO_TB)

@@ -286,16 +286,26 @@ the new logic. A second draw
 What failed or went unchecked
 -----------------------------
 
-- The equivalence of the ECO netlist with the patched RTL by the project's own
-  check (``make eco-equiv-layout``, the job that proves the placed netlist of
-  release 1.0) ends INCONCLUSIVE: the checker finds no relation between the
+- The equivalence of the ECO netlist with the patched RTL in one job (``make
+  eco-equiv-layout-rtl``, the job that proves the placed netlist of release
+  1.0) ends INCONCLUSIVE: the checker finds no relation between the
   registers and asks for the reset to be named. With both resets named and
   held for three cycles, in a trial job outside the Makefile, it ended
-  INCONCLUSIVE as well after 42 minutes, its search budget used up. The
-  same job proves the synthesized patched copy against the patched RTL
-  (``make eco-equiv``). Sign-off's ``equiv``, which compares the ECO netlist
-  register by register with the synthesized patched copy, and its ``rtl``
-  check against the patched RTL both pass.
+  INCONCLUSIVE as well after 42 minutes, its search budget used up, and so
+  did a trial with the inner stages of the patched copy's synthesis as hints
+  in place of release 1.0's (14 minutes). The same job on release 1.0's
+  ``6_final.v`` against release 1.0's RTL passes in about a minute, so the
+  gap lies between the patched RTL and a netlist that neither synthesis
+  made. The ECO netlist is therefore proved in two steps, both in mode
+  replace, so that every power-up of the ECO netlist acts as one of the
+  patched RTL: ``make eco-equiv`` proves the synthesized patched copy
+  against the patched RTL, and ``make eco-equiv-layout`` the ECO netlist
+  against that copy (EQUIVALENT in 42 seconds, on the ``7_eco.v`` of
+  ``127f96a``). On the same netlist with one patch gate changed from NAND to
+  AND (``make case-eco-equiv-patch-gate``) the second job does not pass, but
+  it ends with no answer (no relation between the registers, exit 2), not
+  with a difference. The one-step job stays in ``signoff/pending`` as a
+  miss.
 - A refresh start is not visible at the ports, so the rule that no refresh
   starts in a tick's last two cycles is held by the design, whose decode is
   that of release 1.0, and not by a test at longer periods.

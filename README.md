@@ -121,10 +121,15 @@ Closed since release 1.0:
 
 Open or worth knowing, none of which the sign-off judges:
 
-- The project's own equivalence job on the ECO netlist (`make
-  eco-equiv-layout`) ends INCONCLUSIVE, also with both resets named, and
-  stands in `signoff/pending`. Sign-off's `equiv` and `rtl` pass at
-  `mtr_tick` (run 007).
+- The ECO netlist is proved against the patched RTL in two steps (`make
+  eco-equiv`, the synthesized patched copy against the patched RTL, and `make
+  eco-equiv-layout`, the ECO netlist against that copy), and both pass. The
+  one-step job, the ECO netlist straight against the patched RTL (`make
+  eco-equiv-layout-rtl`), ends INCONCLUSIVE with the inner stages of either
+  synthesis as hints, and with both resets named; it stands in
+  `signoff/pending` as a miss. The two-step job does not pass on a patch gate
+  changed from NAND to AND (`make case-eco-equiv-patch-gate`), but the checker
+  ends there with no answer (exit 2), not with a difference (run 007).
 
 - Eight mutants survive the testbench in the sign-off's draw at `mtr`, and
   the same eight at `mtr_tick`, none in the new logic (a reset synchronizer's
@@ -186,7 +191,7 @@ failed. From a clean clone it took 14 minutes 23 seconds on commit
 | `make units-picture` | the picture above, from the final DEF |
 | `make eco-layout` | the tick period ECO on the released database (`build/eco/tick_period/layout`), after the patched copy of the RTL and testbench (`make eco-copy`) and the patch logic |
 | `make eco-handoff` | the hand-off views of the ECO database in `build/eco/tick_period/handoff` with a manifest and the readback check |
-| `make eco-equiv`, `make eco-equiv-layout` | equivalence of the synthesized patched copy and of the ECO netlist with the patched RTL |
+| `make eco-equiv`, `make eco-equiv-layout` | equivalence of the synthesized patched copy with the patched RTL, and of the ECO netlist with that copy; `make eco-equiv-layout-rtl` is the one-step job, which ends with no answer |
 | `make eco-bench`, `make eco-early` | the testbench, coverage and mutants at `mtr_tick`, and the early constraint checks on the patched floorplan |
 | `make eco-checks` | the own checks on the ECO netlist, the patched RTL and the patched testbench |
 | `make write-lanes` | the cells that write lanes 2 and 3 keep in the synthesized netlist (needs the `z3` solver) |
