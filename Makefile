@@ -327,11 +327,12 @@ ci-eco-early: eco-early
 
 # Whole sign-off
 # Every stage from synthesis to the GDS and the hand-off views of both levels, release 1.0 (mtr) and the tick
-# period ECO on it (mtr_tick), then the project's own checks on each final netlist and the sign-off command at
-# each level. The two sign-off runs go one after the other at 8 jobs each, so that each level audits the
-# constraints of both modes side by side: two runs side by side at 8 jobs each ran out of the machine's 47 GB
-# in their timing checks, and at 3 jobs each a level audited its two modes one after the other. The command
-# writes its reports to $(BUILD)/signoff/mtr and $(ECO_BUILD)/signoff/mtr_tick, and the logs beside them.
+# period ECO on it (mtr_tick), then the project's own checks on each final netlist, the equivalence jobs of
+# both levels and the sign-off command at each level. The two sign-off runs go one after the other at 8 jobs
+# each, so that each level audits the constraints of both modes side by side: two runs side by side at 8 jobs
+# each ran out of the machine's 47 GB in their timing checks, and at 3 jobs each a level audited its two
+# modes one after the other. The command writes its reports to $(BUILD)/signoff/mtr and
+# $(ECO_BUILD)/signoff/mtr_tick, and the logs beside them.
 .PHONY: signoff
 
 # The release run is make signoff SIGNOFF_FLAGS=--release.
@@ -339,10 +340,11 @@ signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB)
 	mkdir -p $(BUILD)/signoff $(ECO_BUILD)/signoff
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	$(MAKE) eco-checks || status=$$?; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) \
-	  2>&1 | tee $(BUILD)/signoff/mtr.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) \
-	  2>&1 | tee $(ECO_BUILD)/signoff/mtr_tick.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) equiv eco-equiv-layout || status=$$?; \
+	{ signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) 2>&1 \
+	  | tee $(BUILD)/signoff/mtr.log; } || status=$$?; \
+	{ signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) 2>&1 \
+	  | tee $(ECO_BUILD)/signoff/mtr_tick.log; } || status=$$?; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8
