@@ -283,6 +283,50 @@ kill 27 of 30 and 15 of 20, the same survivors as at ``mtr`` and none in
 the new logic. A second draw
 (``--seed 2``) killed 26 of 30 and 17 of 20.
 
+Release run
+-----------
+
+Release 1.1 is commit ``63212b8`` (tag ``v1.1``). From ``127f96a`` to it only
+the Makefile's sign-off and equivalence targets, the equivalence macros and
+the documents changed. ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean
+clone of it, with ``build/`` linked to an empty folder and an empty HOME, and
+took 3 hours 44 minutes (``real 223m38s``) on 15 cores:
+
+- 03:20 to 03:37, synthesis to the hand-off views of both levels. Release
+  1.0's ``6_final.def`` came out with the SHA-256
+  ``515a5d94d0d41dbcb52c087f241af93affee70f47c04c79793618f5d14291063``, as in
+  a clean build of ``b525da6``, and ``7_eco.def`` with ``5349b649...``, as in
+  the recording run's build.
+- to 03:44, the own checks on both final netlists (scan shift on 16 chains of
+  1,151 to 1,152 and of 1,151 to 1,184 flops, four-state, reset views, header
+  at 2 flops, Vt mix, window wrap, clock gates) and the equivalence jobs:
+  release 1.0's synthesized and placed netlists against its RTL, and the ECO
+  netlist in two steps, all EQUIVALENT.
+- 03:44 to 05:21, the sign-off at ``mtr``; 05:21 to 07:04, at ``mtr_tick``.
+  The one-thread constraint audits took 78 (func) and 67 minutes (shift) at
+  ``mtr``, and 88 and 77 at ``mtr_tick``, side by side.
+
+The sign-off's lines::
+
+    PASS  frozen       6 of 6 items passed, 562 s
+    PASS  slack        42 of 42 items passed, 1148 s
+    PASS  sdc          21 of 21 items passed, 5816 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mtr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 570 s
+    PASS  slack        42 of 42 items passed, 883 s
+    PASS  sdc          21 of 21 items passed, 6175 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mtr_tick: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures at ``mtr_tick`` equal the recording run's: setup +13.8 ps at SS
+(func) and +4,648 ps (shift), hold +7.1 ps at FF, 379 cells added, 0 removed,
+0 moved, 6 resized, 785 nets rerouted, 87,042 placed cells, 92.2 mW, IR drop
+1.70%, 3,538 updates per 1,000 cycles, mutants 27 of 30 and 15 of 20 with
+the same eight survivors as at ``mtr``. At ``mtr`` they equal release 1.0's.
+
 What failed or went unchecked
 -----------------------------
 
@@ -323,5 +367,6 @@ What failed or went unchecked
   and ``mutants`` among them) when the session ended during the constraint
   audit of the shift mode, 3 hours after the start. With 3 jobs a sign-off
   audits its two modes one after the other (89 minutes for the functional
-  mode), where the recording run at 8 jobs audited them side by side. The
-  release run is therefore still open.
+  mode), where the recording run at 8 jobs audited them side by side.
+  ``make signoff`` now runs the two levels' sign-offs one after the other at
+  8 jobs each, and the third release run, on ``63212b8``, passed (above).

@@ -179,3 +179,13 @@ column.
      - 0
      - 13,486 (placed, sign-off)
      - `Tick period as a functional ECO (release 1.1) <007-tick-period-eco.rst>`__
+   * - Release run of release 1.1, both levels from a clean clone
+     - ``63212b8``
+     - whole flow, hand-off views, own checks, equivalence, sign-off with ``--release`` at ``mtr`` and ``mtr_tick`` (SIGNOFF PASS, 30 passed at each)
+     - +22.4 (``mtr``), +13.8 (``mtr_tick``), sign-off
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 13,486 (``mtr_tick``, sign-off)
+     - `Tick period as a functional ECO (release 1.1) <007-tick-period-eco.rst>`__

@@ -34,21 +34,24 @@ testbench changes are patches in `eco/tick_period/`, and `flow/eco.tcl`
 changes the released database, adding 379 cells and moving none. Run 007 gives
 the record. The level `mtr_tick` has the same limits as `mtr`.
 
-A recording run of the sign-off command on commit `127f96a` gives **SIGNOFF
-PASS** at `mtr_tick` (29 checks passed, `[frozen]` and the ECO's goals among
-them) and wrote its figures to `runs/signoff.csv`. The release run of `make
-signoff SIGNOFF_FLAGS=--release`, which rebuilds both levels from a clean
-clone, has not yet passed for release 1.1, so release 1.1 is not yet
-released. Its first attempt ran out of memory with both sign-offs at 8 jobs
-(run 007), and `make signoff` now gives each 3. The second, on `3815d4f`,
-rebuilt both layouts exactly, passed the own checks at both levels and 24
-checks at each level with none failed, and had not ended its constraint audit
-of the shift mode when the session stopped, because at 3 jobs the two modes
-are audited one after the other.
+This is release 1.1 of the block, built from commit `63212b8` (tag `v1.1`).
+The release run of `make signoff SIGNOFF_FLAGS=--release` on that commit, from
+a clean clone with `build/` linked to an empty folder, gives **SIGNOFF PASS**
+at both levels, with 30 checks passed at `mtr` and 30 at `mtr_tick`
+(`[frozen]`, the ECO's goals and `record` among them). It rebuilt release
+1.0's `6_final.def` with the SHA-256 `515a5d94...` that a clean build of
+`b525da6` gave, and the ECO's `7_eco.def` identical to the recorded one;
+the own checks and the equivalence jobs passed at both levels. The run took
+3 hours 44 minutes on 15 cores (run 007). A recording run on `127f96a` (SIGNOFF
+PASS, 29 checks) wrote the ECO level's figures to `runs/signoff.csv`; from
+`127f96a` to `63212b8` only the Makefile's sign-off and equivalence targets,
+the equivalence macros and the documents changed, and the release run gave
+the same figures.
 
 | Target at `mtr_tick` | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at `mtr_tick` | recording run: SIGNOFF PASS, 29 checks passed | recording run, `127f96a` |
+| Sign-off | SIGNOFF PASS at `mtr` and `mtr_tick` | release run: SIGNOFF PASS at both, 30 checks passed at each; recording run at `mtr_tick`: SIGNOFF PASS, 29 checks | release run, `63212b8`; recording run, `127f96a` |
+| Equivalence of the ECO netlist | equal to the patched RTL | proved in two steps through the synthesized patched copy; the one-step job ends with no answer (listed) | `make eco-equiv`, `make eco-equiv-layout`, release run `63212b8` |
 | Core clock, setup at SS with 5% OCV | 1.111 ns, 33 ps uncertainty | +13.8 ps worst slack (func), +4,648 ps (shift); +22.4 and +4,649 ps in release 1.0 | sign-off `127f96a` |
 | Hold at FF | 8 ps uncertainty | +7.1 ps worst slack in both modes, as in release 1.0 | sign-off `127f96a` |
 | Tick period | 64 to 255 cycles, 64 after a core reset, kept through a ring reset | as specified; the twelve bench runs check range, answers, boundaries and both resets | testbench at `mtr_tick`, sign-off `127f96a` |
@@ -95,9 +98,9 @@ and run 006 gives the release.
 
 ## Status
 
-Release 1.0 is **signed off** at `mtr`. Release 1.1 has passed a whole
-recording run of the sign-off at `mtr_tick`, and its release run is still to
-come. The testbench changes of release 1.1's findings were run again at `mtr`
+Release 1.0 is **signed off** at `mtr`, and release 1.1 at `mtr` and
+`mtr_tick`: the release run on `63212b8` gives SIGNOFF PASS at both levels.
+The testbench changes of release 1.1's findings were run again at `mtr`
 (bench, coverage, mutants and gatesim), with the same figures as before.
 
 Closed since release 1.0:
@@ -195,21 +198,21 @@ failed. From a clean clone it took 14 minutes 23 seconds on commit
 | `make eco-bench`, `make eco-early` | the testbench, coverage and mutants at `mtr_tick`, and the early constraint checks on the patched floorplan |
 | `make eco-checks` | the own checks on the ECO netlist, the patched RTL and the patched testbench |
 | `make write-lanes` | the cells that write lanes 2 and 3 keep in the synthesized netlist (needs the `z3` solver) |
-| `make signoff` | everything from synthesis to the hand-off views of both levels, then at `mtr` and `mtr_tick` the whole sign-off and the own checks |
+| `make signoff` | everything from synthesis to the hand-off views of both levels, then the own checks and the equivalence jobs of both levels, and the whole sign-off at `mtr` and at `mtr_tick` |
 
 `make signoff` from a clean clone, with `build/` linked to an empty folder,
 builds both levels and runs their sign-offs one after the other, at
 `SIGNOFF_JOBS` (default 8) jobs each, so that each level audits the
-constraints of its two modes side by side. For release 1.0 alone
-(`1a27948`) it took 2 hours 10 minutes on 15 cores: 13 minutes from
-synthesis to the hand-off views, 1 hour 56 minutes for the sign-off command
-(whose constraint audit runs on one thread a mode for about 95 of them) and 1
-minute for the own checks. The ECO level adds about 3 minutes for the patch
-logic and the ECO stage, 2 minutes for its hand-off views, a whole sign-off of
-its own (1 hour 44 minutes in the recording run on `127f96a`) and 3 minutes of
-own checks. Two sign-offs side by side at 8 jobs each ran out of the
-machine's 47 GB, and at 3 jobs each a level audits its modes one after the
-other, which is slower than running the levels in turn (run 007). The release run is `make signoff
+constraints of its two modes side by side. For release 1.1 (`63212b8`) it
+took 3 hours 44 minutes on 15 cores: 23 minutes for both layouts, the
+hand-off views, the own checks and the equivalence jobs, then 1 hour 37
+minutes for the sign-off at `mtr` and 1 hour 43 minutes at `mtr_tick`. Most
+of each sign-off is the one-thread audit of the functional mode's
+constraints (78 minutes at `mtr`, 88 at `mtr_tick`), beside that of the shift
+mode (67 and 77). For release 1.0 alone (`1a27948`) it took 2 hours 10
+minutes. Two sign-offs side by side at 8 jobs each ran out of the machine's
+47 GB, and at 3 jobs each a level audited its modes one after the other and
+had not ended after 3 hours (run 007). The release run is `make signoff
 SIGNOFF_FLAGS=--release`. The sign-off command records its figures only in a
 run of its own (`signoff run signoff/mtr_tick.toml --record`).
 
