@@ -42,7 +42,10 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff $root/constraints/mtr_func.sdc
+# FUNC_SDC names the grade's file, which sources the interface constraints beside it.
+set sdc $root/constraints/mtr_func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} { set sdc $::env(FUNC_SDC) }
+read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize
 # High effort builds twice and keeps the better netlist, which on this design cut both the estimated miss

@@ -15,9 +15,10 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Synthesis
-# $(call synthesize,OUT[,RTL_DIR]): netlist, reports and equivalence stages in OUT, from rtl/ or RTL_DIR.
+# $(call synthesize,OUT[,RTL_DIR]): netlist, reports and equivalence stages in OUT, from rtl/ or RTL_DIR, under
+# the functional constraints of FUNC_SDC.
 define synthesize
-gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) $(if $(2),$(abspath $(2))) 2>&1 | tee $(1)/synth.log
+FUNC_SDC=$(abspath $(FUNC_SDC)) gatesyn tools/synth.tcl $(abspath $(1)) $(SYNTH_THREADS) $(if $(2),$(abspath $(2))) 2>&1 | tee $(1)/synth.log
 endef
 
 # $(call synthesize_patch,OUT,SOURCE,TOP,SDC): an ECO's patch logic, mapped to RVT, as OUT/patch.v.
