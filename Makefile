@@ -5,10 +5,28 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
+# Speed grade
+# Without GRADE the rules build the 900 MHz grade (releases 1.0 and 1.1) in build/. GRADE names a further
+# speed grade, whose file grades/GRADE/grade.mk sets its build folder, RTL, testbench, constraints, sign-off
+# configuration and layout settings; the same rules then build it in that folder (make mtr_1ghz-place runs
+# make GRADE=mtr_1ghz place).
+GRADE ?=
+GRADES := mtr_1ghz
+RELEASE_BUILD := build
+ifeq ($(GRADE),)
 BUILD := build
 SIGNOFF := signoff/mtr.toml
+RTL_DIR :=
 RTL := rtl/mtr_pkg.sv $(filter-out rtl/mtr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB := tb/mtr_model.sv tb/mtr_tb.sv
 FUNC_SDC := constraints/mtr_func.sdc
+CORE_PERIOD_NS := 1.111
+LAYOUT_SETTINGS :=
+GRADE_NAME := 900 MHz grade
+else
+include grades/$(GRADE)/grade.mk
+endif
+FUNC_SDC_FILES := $(FUNC_SDC) constraints/mtr_func_common.sdc
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # SS libraries
@@ -59,6 +77,7 @@ include flow/handoff.mk
 # Project checks outside CI
 include checks/checks.mk
 
+ifeq ($(GRADE),)
 # Release 1.1: tick period ECO
 # The patches in eco/tick_period apply to a copy of rtl/ and tb/, which is synthesized whole. The ECO
 # stage then changes the released routed database, and the level signs off as mtr_tick.
@@ -93,7 +112,7 @@ eco-copy: $(ECO_RTL) $(ECO_TB)
 # Synthesis of the patched copy
 $(ECO_BUILD)/synth/inputs.stamp: $(ECO_RTL) FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp $@ -t "$(SYNTH_VERSION)" $(ECO_RTL) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER) $(SS_LIBS) tools/synth.tcl
+	@scripts/stamp $@ -t "$(SYNTH_VERSION)" $(ECO_RTL) $(FUNC_SDC_FILES) $(SIGNOFF_SDC_HELPER) $(SS_LIBS) tools/synth.tcl
 
 $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.stamp
 	@echo "eco: synthesis of the patched RTL into $@"
@@ -191,6 +210,7 @@ eco-equiv-layout-rtl: $(ECO_BUILD)/equiv/layout_rtl/passed
 eco-checks: $(ECO_NETLIST) $(ECO_RTL) $(ECO_TB)
 	$(MAKE) checks CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" CHECK_TB="$(ECO_TB)" \
 	  CHECKS_BUILD=$(ECO_BUILD)/checks VT_TARGETS=$(VT_TARGETS)
+endif
 
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco-bench ci-eco-early
@@ -198,13 +218,14 @@ eco-checks: $(ECO_NETLIST) $(ECO_RTL) $(ECO_TB)
 all: synth equiv bench early
 
 # Synthesis
-$(BUILD)/synth/inputs.stamp: FORCE
-	@scripts/stamp $@ -t "$(SYNTH_VERSION)" $(RTL) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER) $(SS_LIBS) tools/synth.tcl
+$(BUILD)/synth/inputs.stamp: $(RTL) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ -t "$(SYNTH_VERSION)" $(RTL) $(FUNC_SDC_FILES) $(SIGNOFF_SDC_HELPER) $(SS_LIBS) tools/synth.tcl
 
 $(BUILD)/synth/mtr.v: $(BUILD)/synth/inputs.stamp
 	@echo "synthesis: $(words $(RTL)) RTL files into $@"
 	mkdir -p $(@D)
-	$(call synthesize,$(@D))
+	$(call synthesize,$(@D),$(RTL_DIR))
 
 synth: $(BUILD)/synth/mtr.v
 
@@ -352,5 +373,14 @@ SIGNOFF_FLAGS ?=
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff $(LAYOUT)
+
+# A grade's own rules
+ifneq ($(GRADE),)
+include grades/$(GRADE)/rules.mk
+endif
+
+# A grade's targets from the top: make mtr_1ghz-TARGET is make GRADE=mtr_1ghz TARGET.
+$(addsuffix -%,$(GRADES)): FORCE
+	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$@)) $*
 
 FORCE:

@@ -8,7 +8,7 @@ CHECK_NETLIST ?= $(BUILD)/layout/3_place.v
 SCAN_CHAINS ?= $(dir $(CHECK_NETLIST))scan_chains.txt
 VT_TARGETS ?= 1
 CHECK_RTL ?= $(RTL)
-CHECK_TB ?= tb/mtr_model.sv tb/mtr_tb.sv
+CHECK_TB ?= $(TB)
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CLOCK_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -41,7 +41,7 @@ endef
 
 # $(call reset_views,RTL_FILES,OUT) logs to OUT/simulation.log
 define reset_views
-checks/reset_views.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=reset_cross +period_ns=1.111)" $(1) \
+checks/reset_views.sh $(2) "$(call simulate,$(2)/files.f,mtr_tb,1,+test=reset_cross +period_ns=$(CORE_PERIOD_NS))" $(1) \
   $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(CHECK_TB)
 endef
 
@@ -179,7 +179,7 @@ WORKLOAD_SEEDS_BUILD := $(CHECKS_BUILD)/workload_seeds
 workload-seeds:
 	checks/workload_seeds.sh $(WORKLOAD_SEEDS_BUILD) \
 	  "$(call simulate,$(WORKLOAD_SEEDS_BUILD)/files.f,mtr_tb,@SEED@,+test=workload +seed=@SEED@)" \
-	  $(RTL) $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) tb/mtr_model.sv tb/mtr_tb.sv
+	  $(RTL) $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(TB)
 
 # Cells of write lanes 2 and 3
 # Queue depth 2 never writes these lanes, yet the synthesized netlist keeps logic for them. The report counts

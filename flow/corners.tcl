@@ -11,6 +11,9 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
+# Read the grade's settings
+source [file join [file dirname [info script]] settings.tcl]
+
 # Name the corners of this session
 # Setup is closed at ss and hold at ff. A view is written in a session of its
 # own corner, so LAYOUT_CORNERS names one corner there.

@@ -48,15 +48,18 @@ $(HANDOFF)/mtr_physical.v: $(LAYOUT)/6_final.odb flow/physical_netlist.tcl | $(H
 	  $(call run_layout,flow/physical_netlist.tcl,$(LAYOUT)/physical_netlist.log)
 
 # Timing of each mode, one corner a session
+# The functional mode reads the grade's constraints.
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/mtr_$(1).sdc)
+
 # $(call handoff_timing,MODE,CORNER,EXTRA_ENV)
 define handoff_timing
-$(LAYOUT_ENV) LAYOUT_CORNERS=$(2) TIMING_MODE=$(1) MODE_SDC=constraints/mtr_$(1).sdc \
+$(LAYOUT_ENV) LAYOUT_CORNERS=$(2) TIMING_MODE=$(1) MODE_SDC=$(call mode_sdc,$(1)) \
   TIMING_REPORT=$(HANDOFF)/timing_$(1)_$(2).rpt HANDOFF_THREADS=$(HANDOFF_THREADS) $(3) \
   $(call run_layout,flow/handoff_timing.tcl,$(LAYOUT)/handoff_timing_$(1)_$(2).log)
 endef
 
 TIMING_INPUTS := $(LAYOUT)/6_final.odb flow/handoff_timing.tcl $(CORNER_COMMON) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/mtr_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
 
 # The SS session also writes the mode's constraints as the timer holds them
 $(HANDOFF)/timing_%_ss.rpt $(HANDOFF)/mtr_%.sdc: $(TIMING_INPUTS) | $(HANDOFF)
@@ -71,11 +74,11 @@ $(HANDOFF)/timing_%_ff.rpt: $(TIMING_INPUTS) | $(HANDOFF)
 # $(call check_views,LEF,REPORT,LOG)
 define check_views
 TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(1) VIEWS_LIBERTY="$(HANDOFF_LIBERTY)" VIEWS_DEF=$(FINAL_DEF) \
-  VIEWS_RTL=rtl/mtr.sv VIEWS_CHAINS=$(HANDOFF)/scan_chains.txt VIEWS_REPORT=$(2) \
+  VIEWS_RTL=$(filter %/mtr.sv,$(RTL)) VIEWS_CHAINS=$(HANDOFF)/scan_chains.txt VIEWS_REPORT=$(2) \
   openroad -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(3)
 endef
 
-CHECK_VIEWS_INPUTS := $(HANDOFF)/mtr.lef $(HANDOFF_LIBERTY) $(FINAL_DEF) rtl/mtr.sv $(HANDOFF)/scan_chains.txt \
+CHECK_VIEWS_INPUTS := $(HANDOFF)/mtr.lef $(HANDOFF_LIBERTY) $(FINAL_DEF) $(filter %/mtr.sv,$(RTL)) $(HANDOFF)/scan_chains.txt \
   scripts/check_views.tcl
 
 $(HANDOFF)/check_views.rpt: $(CHECK_VIEWS_INPUTS)
@@ -101,7 +104,7 @@ $(LAYOUT)/handoff_commit.stamp: FORCE
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(LAYOUT)/handoff_commit.stamp
 	@echo "hand-off: manifest of $(HANDOFF)"
-	{ echo "Hemipode-MTR hand-off views"; \
+	{ echo "Hemipode-MTR hand-off views$(if $(GRADE), of the $(GRADE_NAME))"; \
 	  echo "Built from commit $(HANDOFF_COMMIT)"; \
 	  echo; \
 	  printf '%-22s %12s  %s\n' File Bytes SHA-256; \

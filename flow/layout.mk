@@ -8,8 +8,10 @@ PLACED_NETLIST := $(LAYOUT)/3_place.v
 LAYOUT_PICTURE := $(LAYOUT)/3_place.png
 PICTURE_WIDTH ?= 800
 
-LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT)
-LAYOUT_COMMON := flow/layout.mk flow/setup.tcl flow/scan.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT) \
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+LAYOUT_COMMON := flow/layout.mk flow/setup.tcl flow/settings.tcl flow/scan.tcl $(FUNC_SDC_FILES) $(SIGNOFF_SDC_HELPER) \
+  $(LAYOUT_SETTINGS)
 
 .PHONY: picture check-floorplan
 
@@ -40,9 +42,33 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 picture: $(LAYOUT_PICTURE)
 
+# Timing gate of a saved stage at SS
+# The worst path of each group, the update loop, the queue credit path, the flavour mix and the request
+# ready and header valid enable paths, in reports/STAGE_gate.rpt: make gate GATE_STAGES="3_place 5_route".
+GATE_STAGES ?= 3_place
+GATE_REPORTS = $(foreach stage,$(GATE_STAGES),$(LAYOUT)/reports/$(stage)_gate.rpt)
+
+$(LAYOUT)/reports/%_gate.rpt: $(LAYOUT)/%.odb flow/gate_report.tcl $(CORNER_COMMON)
+	@echo "layout: timing gate of $*"
+	$(LAYOUT_ENV) GATE_STAGE=$* $(call run_layout,flow/gate_report.tcl,$(LAYOUT)/$*_gate.log)
+
+.PHONY: gate
+gate: $(GATE_REPORTS)
+
 # Floorplan and scan targets on the placed design
+# A grade in the released outline bounds its utilization instead of the sizing target and compares its pins,
+# supply pins and SRAM places with the released floorplan (FLOORPLAN_REFERENCES, set by the grade).
+FLOORPLAN_CHECK_FLAGS ?=
+FLOORPLAN_REFERENCES ?=
+
+# $(call check_floorplan,PLACED_DEF,REFERENCES)
+define check_floorplan
+python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(1) --flow flow $(FLOORPLAN_CHECK_FLAGS) \
+  $(addprefix --reference ,$(2))
+endef
+
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --flow flow
+	$(call check_floorplan,$(PLACED_DEF),$(FLOORPLAN_REFERENCES))
 
 # Layout from the clock trees on
 
@@ -55,7 +81,8 @@ VIEWS_DIR := $(LAYOUT)/views
 VIEW_CORNERS := ss tt ff
 VIEWS := $(VIEWS_DIR)/mtr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mtr_$(corner).lib)
 
-CORNER_COMMON := flow/layout.mk flow/corners.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+CORNER_COMMON := flow/layout.mk flow/corners.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC_FILES) \
+  $(SIGNOFF_SDC_HELPER) $(LAYOUT_SETTINGS)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
 .PHONY: cts route recover final gds views leakage

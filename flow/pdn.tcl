@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # Add the mesh, its M9 straps the supply pins
-# The mesh runs at 10.8 um; at 21.6 um the SRAM pins saw 2.3% of static drop.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
+# The mesh runs at 10.8 um; at 21.6 um the SRAM pins saw 2.3% of static drop. A grade may lay the M8 straps
+# closer, which adds vias down from M8 and to the M9 straps and leaves the supply pins as they are.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [setting pdn_m8_pitch 10.8] -offset [setting pdn_m8_offset 5.4]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
 
 # Join the layers

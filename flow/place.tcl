@@ -8,7 +8,7 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Place for timing, the clock tree still ideal
-set placement_density 0.62
+set placement_density [setting placement_density 0.62]
 global_placement -timing_driven -density $placement_density
 
 # Stitch the chains on the placed flops
@@ -20,6 +20,15 @@ global_connect
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# Repair setup on the placement where the grade asks for it, aiming at the given slack
+# The clocks are still ideal. A grade whose period leaves little to spare starts the tree with margin in
+# hand, where the 900 MHz grade repairs setup only once the tree is built.
+set place_setup_margin [setting place_setup_margin ""]
+if {$place_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $place_setup_margin
+  global_connect
+}
 detailed_placement
 check_placement -verbose
 

@@ -35,7 +35,7 @@ report_stage 5_groute_repaired
 # Stop short of detailed routing when timing is far off
 # A miss of more than 2% of the period is not closed by the router, so it is
 # sent back to placement instead.
-set setup_floor [expr {-0.02 * 1111}]
+set setup_floor [expr {-0.02 * [get_property [get_clocks clk] period]}]
 if {[sta::worst_slack -max -corner ss] < $setup_floor || [sta::worst_slack -min -corner ff] < -5} {
   error "timing after global routing is too far off to route in detail"
 }

@@ -11,6 +11,9 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
+# Read the grade's settings
+source [file join [file dirname [info script]] settings.tcl]
+
 # Read the slow corner of each flavour, then the SRAM
 foreach vt {SLVT LVT RVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {

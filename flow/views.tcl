@@ -11,18 +11,7 @@ file mkdir $views_dir
 # Drop the driving cells from the constraints
 # The timing model would count the clock port's driving cell into every arc
 # and hide hold at the top, so the views are timed with ideal drivers.
-set file [open $::env(FUNC_SDC)]
-set lines [split [read $file] "\n"]
-close $file
-set undriven $views_dir/mtr_func_$corner.sdc
-set file [open $undriven w]
-foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $file $line
-  }
-}
-close $file
-set ::env(FUNC_SDC) $undriven
+set ::mtr_port_drivers 0
 set ::clock_tree_built 1
 read_constraints
 

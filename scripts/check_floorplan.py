@@ -123,6 +123,129 @@ def store_entry(design, section, words):
                 design["special_layers"][words[i + 1]].add(name)
 
 
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def pin_shapes_def(path):
+    """Each pin's shapes from a DEF's PINS section, as (layer, x1, y1, x2, y2) in nm from the die origin."""
+    dbu = None
+    shapes = defaultdict(set)
+    section = False
+    entry = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                dbu = int(words[3])
+            elif words[0] == "PINS":
+                section = True
+            elif section and words[:2] == ["END", "PINS"]:
+                break
+            elif section:
+                entry.extend(words)
+                if words[-1] == ";":
+                    store_pin_shapes(shapes, entry, dbu)
+                    entry = []
+    return shapes
+
+
+def store_pin_shapes(shapes, words, dbu):
+    name = words[1]
+    ports = []
+    current = None
+    i = 0
+    while i < len(words):
+        word = words[i]
+        if word == "PORT" or (word == "LAYER" and current is None):
+            current = {"rects": [], "at": None}
+            ports.append(current)
+        if word == "LAYER":
+            numbers = [int(value) for value in words[i + 2:i + 10] if re.fullmatch(r"-?\d+", value)][:4]
+            current["rects"].append((words[i + 1], numbers))
+        elif word in ("PLACED", "FIXED", "COVER") and current is not None:
+            current["at"] = (int(words[i + 2]), int(words[i + 3]), words[i + 5])
+        i += 1
+    scale = 1000.0 / dbu
+    for port in ports:
+        if port["at"] is None:
+            continue
+        x, y, orientation = port["at"]
+        turn = ORIENTATIONS[orientation]
+        for layer, (a, b, c, d) in port["rects"]:
+            (p, q), (r, t) = turn(a, b), turn(c, d)
+            shapes[name].add((layer, round((x + min(p, r)) * scale), round((y + min(q, t)) * scale),
+                              round((x + max(p, r)) * scale), round((y + max(q, t)) * scale)))
+
+
+def pin_shapes_lef(path):
+    """Each pin's port shapes from an abstract LEF, as (layer, x1, y1, x2, y2) in nm from the origin."""
+    shapes = defaultdict(set)
+    pin = None
+    in_port = False
+    layer = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[0] == "PORT":
+                in_port = True
+            elif pin and in_port and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and in_port and words[0] == "RECT":
+                x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
+                shapes[pin].add((layer, x1, y1, x2, y2))
+            elif pin and words[0] == "END" and in_port and len(words) == 1:
+                in_port = False
+            elif pin and words[0] == "END" and words[1:2] == [pin]:
+                pin = None
+    return shapes
+
+
+def compare_pins(report, design_path, reference_path):
+    design = pin_shapes_def(design_path)
+    reference = (pin_shapes_lef if reference_path.endswith(".lef") else pin_shapes_def)(reference_path)
+    if not reference:
+        report.item(False, "pins against the released outline", f"no pins read from {reference_path}")
+        return
+    signal = [name for name in reference if name not in ("VDD", "VSS")]
+    moved = sorted(name for name in signal if design.get(name) != reference[name])
+    extra = sorted(set(design) - set(reference))
+    report.item(not moved and not extra, "signal pins against the released outline",
+                f"{len(signal) - len(moved)} of {len(signal)} pins of {os.path.basename(reference_path)} "
+                f"on the same layer and shape, {len(extra)} pins that it lacks"
+                + ("" if not moved else "; moved: " + ", ".join(moved[:4]))
+                + ("" if not extra else "; not released: " + ", ".join(extra[:4])))
+    faults = []
+    for net in ("VDD", "VSS"):
+        ours, theirs = design.get(net, set()), reference.get(net, set())
+        if ours != theirs:
+            faults.append(f"{net} {len(theirs - ours)} released shapes missing, {len(ours - theirs)} added")
+    report.item(not faults and "VDD" in reference and "VSS" in reference, "supply pins against the released outline",
+                f"VDD {len(reference.get('VDD', ()))} and VSS {len(reference.get('VSS', ()))} shapes of "
+                f"{os.path.basename(reference_path)}" + ("" if not faults else "; " + "; ".join(faults)))
+
+
+def compare_macros(report, design, reference_path):
+    reference = read_def(reference_path)
+    faults = []
+    for name in sorted(set(srams(design)) | set(srams(reference))):
+        ours = design["components"].get(name)
+        theirs = reference["components"].get(name)
+        if ours is None or theirs is None or ours[1:] != theirs[1:]:
+            faults.append(f"{name} at {ours[1:] if ours else None}, released {theirs[1:] if theirs else None}")
+    report.item(not faults and srams(reference), "SRAM places against the released floorplan",
+                f"{len(srams(reference))} SRAMs of {os.path.basename(reference_path)}, {len(faults)} moved or turned"
+                + ("" if not faults else "; " + "; ".join(faults[:4])))
+
+
 class Report:
     def __init__(self):
         self.passed = 0
@@ -187,12 +310,17 @@ def utilization(design, sizes, classes):
     return area / ((x2 - x1) * (y2 - y1) / dbu / dbu)
 
 
-def check_utilization(report, floorplan, placed, sizes, classes):
+def check_utilization(report, floorplan, placed, sizes, classes, most=None):
     start = utilization(floorplan, sizes, classes)
-    report.item(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+    if most is None:
+        ok = abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE
+        target = f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points"
+    else:
+        ok = start <= most
+        target = f"at most {100 * most:.0f}% in the released outline"
+    report.item(ok, "utilization",
                 f"{100 * start:.2f}% of the core at the floorplan, scan flops and SRAMs counted "
-                f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points); "
-                f"{100 * utilization(placed, sizes, classes):.2f}% after placement")
+                f"({target}); {100 * utilization(placed, sizes, classes):.2f}% after placement")
 
 
 def srams(design):
@@ -338,19 +466,21 @@ def check_chains(report, design):
             else:
                 loads_of[net].append((owner, pin))
 
-    def next_links(net, end, depth=0):
-        # Follow buffers, which repair may add, to the next scan input, lockup latch or port
+    def next_links(net, end, depth=0, inverted=False):
+        # Follow buffers and pairs of inverters, which repair may add, to the next scan input, lockup latch
+        # or port
         links = []
         for owner, pin in loads_of.get(net, []):
             master = components[owner][0]
-            if pin == "SI" or (pin == "D" and master.startswith("DLL")):
+            if (pin == "SI" or (pin == "D" and master.startswith("DLL"))) and not inverted:
                 links.append((owner, output_of.get((owner, "QN" if pin == "SI" else "Q"))))
-            elif pin == "A" and master.startswith(("BUF", "HB")) and depth < 8:
+            elif pin == "A" and master.startswith(("BUF", "HB", "INV")) and depth < 8:
+                flipped = inverted != master.startswith("INV")
                 after = output_of.get((owner, "Y"))
-                if after == end:
+                if after == end and not flipped:
                     links.append((owner, end))
                 elif after is not None:
-                    links.extend(next_links(after, end, depth + 1))
+                    links.extend(next_links(after, end, depth + 1, flipped))
         return links
 
     scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH")}
@@ -413,6 +543,12 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--most-utilization", type=float,
+                        help="for a grade in the released outline: the highest utilization at the floorplan, "
+                             "in place of the sizing target")
+    parser.add_argument("--reference", action="append", default=[],
+                        help="released LEF or DEF whose signal and supply pins the placed design must equal; "
+                             "a DEF's SRAM places and orientations as well")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading cell sizes from {args.flow_home}", flush=True)
@@ -427,13 +563,18 @@ def main():
 
     report = Report()
     check_outline(report, placed)
-    check_utilization(report, floorplan, placed, sizes, classes)
+    check_utilization(report, floorplan, placed, sizes, classes, args.most_utilization)
     check_keep_outs(report, placed, sizes)
     check_macros(report, placed, sizes)
     check_pins(report, placed)
     check_header_columns(report, placed, sizes)
     check_chains(report, placed)
     check_layers(report, placed, args.flow)
+    for reference in args.reference:
+        print(f"check_floorplan: comparing with {reference}", flush=True)
+        compare_pins(report, args.placed, reference)
+        if not reference.endswith(".lef"):
+            compare_macros(report, placed, reference)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -1,0 +1,20 @@
+# Layout settings of the 1.0 GHz grade (mtr_1ghz)
+# Entries not set here take the 900 MHz grade's values. The outline, pins, SRAM places and orientations,
+# header columns and the M9 straps, which are the supply pins, are those of release 1.0.
+
+# Power grid
+# The plan's estimate of static drop at 1.0 GHz is near 1.9% of the 2% limit, against 1.70% for the 900 MHz
+# grade, so the grid is strengthened from the start where it costs no signal tracks: the M8 straps at half
+# the pitch, which doubles the vias from M8 down to M7 and up to the M9 straps.
+set layout_settings(pdn_m8_pitch) 5.4
+set layout_settings(pdn_m8_offset) 2.7
+
+# Placement
+# Setup is repaired on the placement toward 50 ps, 5% of the period, with every flavour free: placed with no
+# repair, the update loop kept 3.1 ps and the queue credit path 57.2 ps, at 9.1% SLVT. A trial with a margin
+# of 40 ps left 70.1 ps on the loop and 103.3 ps on the credit path at 11.8% SLVT.
+set layout_settings(place_setup_margin) 50
+
+# Leakage recovery
+# The queue credit path keeps its fast cells, as the update loop does.
+set layout_settings(recover_keep_credit_path) 1
