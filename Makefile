@@ -214,6 +214,7 @@ endif
 
 .PHONY: all synth equiv bench early floorplan place layout-missing clean FORCE
 .PHONY: ci-bench ci-place ci-equiv ci-early ci-floorplan ci-eco-bench ci-eco-early
+.PHONY: ci-mtr_1ghz-bench ci-mtr_1ghz-place ci-mtr_1ghz-equiv ci-mtr_1ghz-early ci-mtr_1ghz-floorplan
 
 all: synth equiv bench early
 
@@ -293,23 +294,30 @@ layout-missing:
 	@exit 1
 
 # Steps of continuous integration
-# make ci runs seven steps, goes on past a failed one, and fails if any failed. The ECO level's early checks
-# need nothing from the other steps and spend most of their time in a one-thread audit, so they run in the
-# background from the start and their log is printed at the end.
-CI_STEPS := bench place equiv early floorplan eco-bench
-CI_BACKGROUND_STEP := eco-early
+# make ci runs the steps in order, goes on past a failed one, and fails if any failed. A step written with a
+# trailing & starts in the background and is waited for at the end, where its log is printed: the early
+# checks of the ECO level and of the 1.0 GHz grade spend most of their time in a one-thread audit, and
+# need nothing that a later step builds. The grade's placement goes first, so that its early checks can
+# start.
+CI_STEPS := eco-early& mtr_1ghz-place mtr_1ghz-early& bench place equiv early floorplan eco-bench \
+  mtr_1ghz-bench mtr_1ghz-equiv mtr_1ghz-floorplan
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_DIR); \
-	echo "ci: step $(CI_BACKGROUND_STEP) runs in the background"; \
-	( start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory ci-$(CI_BACKGROUND_STEP) > $(CI_DIR)/$(CI_BACKGROUND_STEP).log 2>&1; then \
-	    echo "passed in $$((SECONDS - start)) s"; else echo "FAILED in $$((SECONDS - start)) s"; fi \
-	  > $(CI_DIR)/$(CI_BACKGROUND_STEP).verdict ) & background=$$!; \
-	passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	passed=0; failed=0; failures=""; background=""; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%&}; \
+	  if [ "$$step" != "$$entry" ]; then \
+	    echo "ci: step $$step starts in the background"; \
+	    ( start=$$SECONDS; \
+	      if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        echo "passed in $$((SECONDS - start)) s"; else echo "FAILED in $$((SECONDS - start)) s"; fi \
+	      > $(CI_DIR)/$$step.verdict ) & \
+	    background="$$background $$step"; \
+	    continue; \
+	  fi; \
 	  echo "ci: step $$step"; start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
 	    passed=$$((passed + 1)); echo "ci: step $$step passed in $$((SECONDS - start)) s"; \
@@ -317,15 +325,17 @@ ci:
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: step $$step FAILED in $$((SECONDS - start)) s"; \
 	  fi; \
 	done; \
-	wait $$background; \
-	echo "ci: step $(CI_BACKGROUND_STEP), from the background"; \
-	cat $(CI_DIR)/$(CI_BACKGROUND_STEP).log; \
-	verdict=$$(cat $(CI_DIR)/$(CI_BACKGROUND_STEP).verdict 2>/dev/null || echo "FAILED without a verdict"); \
-	echo "ci: step $(CI_BACKGROUND_STEP) $$verdict"; \
-	case $$verdict in \
-	  passed*) passed=$$((passed + 1));; \
-	  *) failed=$$((failed + 1)); failures="$$failures $(CI_BACKGROUND_STEP)";; \
-	esac; \
+	wait; \
+	for step in $$background; do \
+	  echo "ci: step $$step, from the background"; \
+	  cat $(CI_DIR)/$$step.log; \
+	  verdict=$$(cat $(CI_DIR)/$$step.verdict 2>/dev/null || echo "FAILED without a verdict"); \
+	  echo "ci: step $$step $$verdict"; \
+	  case $$verdict in \
+	    passed*) passed=$$((passed + 1));; \
+	    *) failed=$$((failed + 1)); failures="$$failures $$step";; \
+	  esac; \
+	done; \
 	echo "ci: failed steps:$${failures:- none}"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -345,6 +355,21 @@ ci-eco-bench:
 	$(MAKE) --no-print-directory eco-bench BENCH_CHECKS=lock,design,bench
 
 ci-eco-early: eco-early
+
+# The 1.0 GHz grade: its testbench without coverage and mutants, its flow through placement, the equivalence
+# of its synthesized and placed netlists, its constraints on the placement and its floorplan check against
+# release 1.0's floorplan
+ci-mtr_1ghz-bench:
+	$(MAKE) --no-print-directory mtr_1ghz-bench BENCH_CHECKS=lock,design,bench
+
+ci-mtr_1ghz-place: mtr_1ghz-place
+
+ci-mtr_1ghz-equiv: mtr_1ghz-equiv
+
+ci-mtr_1ghz-early: mtr_1ghz-early
+
+ci-mtr_1ghz-floorplan: $(FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory mtr_1ghz-check-floorplan
 
 # Whole sign-off
 # Every stage from synthesis to the GDS and the hand-off views of both levels, release 1.0 (mtr) and the tick

@@ -246,8 +246,13 @@ estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # Repair setup, then hold
-repair_timing -setup
+# A grade may aim setup repair at a margin, and repair setup again once hold is repaired, since hold repair
+# spends setup slack down to zero on paths that have both a long and a short branch into one register.
+repair_timing -setup {*}[setup_margin_args cts_setup_margin]
 repair_hold 5
+if {[setup_margin_args cts_setup_after_hold] ne ""} {
+  repair_timing -setup {*}[setup_margin_args cts_setup_after_hold]
+}
 
 # Legalize
 detailed_placement

@@ -13,10 +13,17 @@ source $flow_dir/corners.tcl
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_constraints
+# Once built, the tree's arrivals set the port budgets, and the timer keeps the loads that it reduced for
+# them: the wires are estimated before the constraints are read, and extracted wires are written and read
+# back after.
 if {[string match 5_* $stage] || $stage eq "6_final"} {
+  read_constraints
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout_dir/reports/${stage}_gate.spef
+  read_spef $layout_dir/reports/${stage}_gate.spef
 } else {
+  estimate_parasitics -placement
+  read_constraints
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
@@ -76,6 +83,24 @@ foreach inst [$block getInsts] {
     incr total
   }
 }
+# The tick flops: their direct loads and the worst path from them
+set tick_flops [get_cells -hierarchical {u_timebase.tick[*]*}]
+set tick_loads {}
+foreach cell $tick_flops {
+  set inst [$block findInst [get_full_name $cell]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend tick_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+}
+set tick_slack inf
+foreach path [find_timing_paths -from $tick_flops -path_delay max -group_path_count 1 -sort_by_slack] {
+  set tick_slack [expr {min($tick_slack, [get_property $path slack])}]
+}
+puts $report [format "Tick flops: %d, %s loads on their outputs, worst slack from them %.1f ps" \
+  [llength $tick_flops] [join [lsort -integer $tick_loads] /] $tick_slack]
+
 set line "Flavours:"
 dict for {flavour count} $counts {
   append line [format " %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $total}]]
@@ -96,6 +121,11 @@ foreach {title pins} [lrange $names 2 end] {
     >> $layout_dir/reports/${stage}_gate.rpt
 }
 set file [open $layout_dir/reports/${stage}_gate.rpt a]
+puts $file "=== tick flops"
+close $file
+report_checks -path_delay max -from $tick_flops -fields {slew capacitance fanout} -digits 1 \
+  >> $layout_dir/reports/${stage}_gate.rpt
+set file [open $layout_dir/reports/${stage}_gate.rpt a]
 puts $file "=== request ready outputs"
 close $file
 report_checks -path_delay max -to [get_ports req*_ready] -fields {slew capacitance fanout} -digits 1 \
@@ -110,4 +140,4 @@ puts $file "=== header valid enable, input port into stage 1"
 close $file
 report_checks -path_delay max -from [get_ports {hdr_in_valid*}] -fields {slew capacitance fanout} -digits 1 \
   >> $layout_dir/reports/${stage}_gate.rpt
-puts "Gate: [exec head -6 $layout_dir/reports/${stage}_gate.rpt]"
+puts "Gate: [exec head -7 $layout_dir/reports/${stage}_gate.rpt]"

@@ -18,3 +18,13 @@ set layout_settings(place_setup_margin) 50
 # Leakage recovery
 # The queue credit path keeps its fast cells, as the update loop does.
 set layout_settings(recover_keep_credit_path) 1
+
+# Setup margins after the tree and on the global routes
+# With setup repaired to zero slack after the tree and hold then repaired, the first routed pass met the
+# period by 3.9 ps but left the update loop 12.0 ps: hold repair spends setup slack down to zero where a
+# register has a long and a short branch, as the loop's history registers do. Repair toward 50 ps before
+# hold, toward 40 ps again after it, and toward 30 ps on the global routes left the routed loop 57.1 ps and
+# the credit path 86.0 ps, with setup met by 28.5 ps at 9.3% SLVT.
+set layout_settings(cts_setup_margin) 50
+set layout_settings(cts_setup_after_hold) 40
+set layout_settings(route_setup_margin) 30

@@ -25,7 +25,7 @@ report_stage 5_groute
 # repaired to 10 ps here, since detailed routing takes about 2 ps off it.
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_args route_setup_margin]
 repair_hold 10
 detailed_placement
 global_route -end_incremental

@@ -14,3 +14,12 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
   puts "Settings: [array size ::layout_settings] of [file tail $::env(LAYOUT_SETTINGS)]"
 }
+
+# Options of a setup repair that aims at the margin of setting NAME, or none where the grade sets none
+proc setup_margin_args {name} {
+  set margin [setting $name ""]
+  if {$margin eq ""} {
+    return {}
+  }
+  return [list -setup_margin $margin]
+}

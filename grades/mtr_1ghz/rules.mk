@@ -13,3 +13,16 @@ case-floorplan-pin-shifted: $(FINAL_DEF) tests/cases/floorplan_pin_shifted.sed
 	sed -f tests/cases/floorplan_pin_shifted.sed $(FINAL_DEF) > $(BAD).def
 	if cmp -s $(FINAL_DEF) $(BAD).def; then echo "$@: the fault was not planted"; exit 1; fi
 	$(call expect_failure,$@,$(call check_floorplan,$(BAD).def,$(RELEASE_LEF)) > $(BAD).log 2>&1,$(BAD).log,moved: req0_valid)
+
+# The bench's profile_drain run at 1.0 GHz, as locked and with the written profile held for 40 cycles
+.PHONY: check-profile-drain-hold
+checks: check-profile-drain-hold
+
+PROFILE_DRAIN_BUILD := $(CHECKS_BUILD)/profile_drain_hold
+PROFILE_DRAIN_ARGS := +test=profile_drain +period_ns=$(CORE_PERIOD_NS)
+
+check-profile-drain-hold: $(RTL) $(TB) checks/profile_drain_hold.sh
+	checks/profile_drain_hold.sh $(PROFILE_DRAIN_BUILD) \
+	  "$(call simulate,$(PROFILE_DRAIN_BUILD)/as_is.f,mtr_tb,1,$(PROFILE_DRAIN_ARGS))" \
+	  "$(call simulate,$(PROFILE_DRAIN_BUILD)/held.f,mtr_tb,1,$(PROFILE_DRAIN_ARGS))" \
+	  $(RTL) $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(TB)
