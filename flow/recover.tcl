@@ -60,12 +60,12 @@ foreach cell [get_fanin -to $loop_ends -only_cells] {
 
 # Keep the queue credit path where the grade asks for it
 # B0's pop decision, the free count, the dispatch's credit check and the queue write enables end in the
-# queue counts of the banks and the dispatch's written mask, so every cell on a path into those keeps its
-# flavour as well.
+# queue entries and counts of the banks and the dispatch's written mask, so every cell on a path into those
+# keeps its flavour as well.
 if {[setting recover_keep_credit_path 0]} {
   set credit_ends {}
   foreach cell [concat [get_cells -hierarchical {g_bank*.u_bank.queue_count*}] \
-      [get_cells -hierarchical {u_dispatch.written*}]] {
+      [get_cells -hierarchical {g_bank*.u_bank.queue_entry*}] [get_cells -hierarchical {u_dispatch.written*}]] {
     if {[get_property $cell is_sequential]} {
       lappend credit_ends [get_pins -of_objects $cell -filter "name == D"]
     }

@@ -286,7 +286,7 @@ the new logic. A second draw
 Release run
 -----------
 
-Release 1.1 is commit ``63212b8`` (tag ``v1.1``). From ``127f96a`` to it only
+Release 1.1 is commit ``63212b8``. From ``127f96a`` to it only
 the Makefile's sign-off and equivalence targets, the equivalence macros and
 the documents changed. ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean
 clone of it, with ``build/`` linked to an empty folder and an empty HOME, and

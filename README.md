@@ -34,7 +34,7 @@ testbench changes are patches in `eco/tick_period/`, and `flow/eco.tcl`
 changes the released database, adding 379 cells and moving none. Run 007 gives
 the record. The level `mtr_tick` has the same limits as `mtr`.
 
-This is release 1.1 of the block, built from commit `63212b8` (tag `v1.1`).
+This is release 1.1 of the block, built from commit `63212b8`.
 The release run of `make signoff SIGNOFF_FLAGS=--release` on that commit, from
 a clean clone with `build/` linked to an empty folder, gives **SIGNOFF PASS**
 at both levels, with 30 checks passed at `mtr` and 30 at `mtr_tick`
