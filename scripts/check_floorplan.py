@@ -109,9 +109,11 @@ def store_entry(design, section, words):
             location = (int(words[at + 2]), int(words[at + 3]))
         design["pins"][name] = (use, layers, location)
     elif section == "NETS":
+        # Connections stand before the first option; the points of routed wires after it are no pins
         pins = []
-        for i, word in enumerate(words):
-            if word == "(" and i + 2 < len(words):
+        options = words.index("+") if "+" in words else len(words)
+        for i, word in enumerate(words[:options]):
+            if word == "(" and i + 2 < options:
                 pins.append((words[i + 1], words[i + 2]))
         design["nets"][name] = pins
         for i, word in enumerate(words):
@@ -301,7 +303,7 @@ def check_outline(report, design):
 def utilization(design, sizes, classes):
     area = 0.0
     for master, *_ in design["components"].values():
-        if "WELLTAP" in classes.get(master, "") or master not in sizes:
+        if any(kind in classes.get(master, "") for kind in ("WELLTAP", "SPACER")) or master not in sizes:
             continue
         width, height = sizes[master]
         area += width * height
