@@ -26,3 +26,11 @@ check-profile-drain-hold: $(RTL) $(TB) checks/profile_drain_hold.sh
 	  "$(call simulate,$(PROFILE_DRAIN_BUILD)/as_is.f,mtr_tb,1,$(PROFILE_DRAIN_ARGS))" \
 	  "$(call simulate,$(PROFILE_DRAIN_BUILD)/held.f,mtr_tb,1,$(PROFILE_DRAIN_ARGS))" \
 	  $(RTL) $(SRAM_MODEL) $(KIT_CLOCK_GATE_MODEL) $(TB)
+
+# Picture of the final placement by unit, for the run records
+# Generated into runs/ and committed with this rule as its generator.
+runs/010-grade-units.png: $(FINAL_DEF) flow/unit_picture.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/unit_picture.py -rd def=$(FINAL_DEF) -rd out=$@ -rd width=440
+
+.PHONY: grade-picture
+grade-picture: runs/010-grade-units.png
