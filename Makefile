@@ -372,28 +372,35 @@ ci-mtr_1ghz-floorplan: $(FLOORPLAN_DEF)
 	$(MAKE) --no-print-directory mtr_1ghz-check-floorplan
 
 # Whole sign-off
-# Every stage from synthesis to the GDS and the hand-off views of both levels, release 1.0 (mtr) and the tick
-# period ECO on it (mtr_tick), then the project's own checks on each final netlist, the equivalence jobs of
-# both levels and the sign-off command at each level. The two sign-off runs go one after the other at 8 jobs
-# each, so that each level audits the constraints of both modes side by side: two runs side by side at 8 jobs
-# each ran out of the machine's 47 GB in their timing checks, and at 3 jobs each a level audited its two
-# modes one after the other. The command writes its reports to $(BUILD)/signoff/mtr and
-# $(ECO_BUILD)/signoff/mtr_tick, and the logs beside them.
+# Every stage from synthesis to the GDS and the hand-off views of the three levels: release 1.0 (mtr), the tick
+# period ECO on it (mtr_tick) and the 1.0 GHz grade (mtr_1ghz). Then the project's own checks on each final
+# netlist, the equivalence jobs of each level, and the sign-off command at each level. Most of a level's
+# sign-off is the one-thread audit of each mode's constraints, so the levels overlap: scripts/signoff_levels.py
+# starts a level once the levels already running hold at most the given number of tool sessions, their audits,
+# and enough memory is free. Two levels side by side at 8 jobs each ran out of the machine's 47 GB. The command
+# writes its reports to $(BUILD)/signoff/mtr, $(ECO_BUILD)/signoff/mtr_tick and
+# $(BUILD)/mtr_1ghz/signoff/mtr_1ghz, and the logs beside them.
 .PHONY: signoff
 
+GRADE_BUILD := $(BUILD)/mtr_1ghz
+SIGNOFF_LEVELS = signoff/mtr.toml:$(BUILD)/signoff/mtr:$(SIGNOFF_JOBS):0 \
+  $(ECO_SIGNOFF):$(ECO_BUILD)/signoff/mtr_tick:$(SIGNOFF_JOBS_SECOND):2 \
+  signoff/mtr_1ghz.toml:$(GRADE_BUILD)/signoff/mtr_1ghz:$(SIGNOFF_JOBS_THIRD):4
+
 # The release run is make signoff SIGNOFF_FLAGS=--release.
-signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB)
-	mkdir -p $(BUILD)/signoff $(ECO_BUILD)/signoff
+signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB) mtr_1ghz-handoff
+	mkdir -p $(BUILD)/signoff $(ECO_BUILD)/signoff $(GRADE_BUILD)/signoff
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/layout/6_final.v VT_TARGETS=$(VT_TARGETS) || status=$$?; \
 	$(MAKE) eco-checks || status=$$?; \
-	$(MAKE) equiv eco-equiv-layout || status=$$?; \
-	{ signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mtr -j $(SIGNOFF_JOBS) 2>&1 \
-	  | tee $(BUILD)/signoff/mtr.log; } || status=$$?; \
-	{ signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/mtr_tick -j $(SIGNOFF_JOBS) 2>&1 \
-	  | tee $(ECO_BUILD)/signoff/mtr_tick.log; } || status=$$?; \
+	$(MAKE) mtr_1ghz-checks mtr_1ghz-check-floorplan-final CHECK_NETLIST=$(GRADE_BUILD)/layout/6_final.v \
+	  VT_TARGETS=1 || status=$$?; \
+	$(MAKE) equiv eco-equiv-layout mtr_1ghz-equiv || status=$$?; \
+	python3 scripts/signoff_levels.py --flags "$(SIGNOFF_FLAGS)" $(SIGNOFF_LEVELS) || status=$$?; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_SECOND ?= 6
+SIGNOFF_JOBS_THIRD ?= 4
 SIGNOFF_FLAGS ?=
 
 clean:

@@ -479,3 +479,107 @@ holds at 0 for a tick's extra cycles, so the decode of the last two cycles is
 that of release 1.0. ``+test=refresh`` runs 131 ticks at period 255 and checks
 that untouched words were refreshed within 130 ticks. A refresh start itself
 is not visible at the ports.
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The plan of release 1.2 (*Hemipode-MTR specification*, section *Release 1.2:
+the 1.0 GHz grade*) was reviewed against the requirements before the grade was
+built. Its budgets, port shares, SRAM read path, tick of 71 cycles, time to
+B2, crossings, scan shift, hold and area in the fixed outline were recomputed
+and hold. Four findings changed the plan. No RTL change was needed, so no
+further RTL review took place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The plan kept the supply pins for a drop-in grade but strengthened the
+       grid on M5 to M9 when the drop read above 1.85%. The M9 straps are the
+       supply pins, so that fix changes the grade's LEF, and a change in the
+       shared grid script also changes release 1.0's layout.
+     - M9 stays exactly as released. The grade has its own grid settings from
+       the start, with the M8 straps at half the pitch, and the grid script
+       takes the released values where a grade sets none.
+     - ``make mtr_1ghz-check-floorplan-final``: signal and supply pins equal
+       to release 1.0's LEF, fails on a shifted pin
+       (``make mtr_1ghz-case-floorplan-pin-shifted``); release 1.0's
+       ``6_final.def`` hash; sign-off ``ir`` at ``mtr_1ghz``
+   * - S2
+     - serious
+     - A gate "short by at most 5% of the period at placement, every flavour
+       free" passes a placed miss of 45 ps on the update loop, which already
+       holds SLVT, and a placement closed with 50% SLVT leaves recovery no
+       slack to give back.
+     - The gate is positive and keeps the cap: at placement, with SLVT at
+       most 35%, the design meets the period and the update loop and the
+       credit path each keep about 50 ps. The decision is taken again on the
+       first routed database.
+     - Runs *1.0 GHz grade: the placement gate* (loop 76.3 ps, credit path
+       93.1 ps, 11.6% SLVT) and *1.0 GHz grade: the first routed pass* (12.0
+       ps on the loop, mended to 57.1 ps)
+   * - S3
+     - serious
+     - A timing change that adds a register on the queue write makes a freed
+       slot refillable only a cycle later, which at depth 2 gives about 2.8
+       updates per cycle against a bar of 3.5.
+     - Any timing change keeps the credit turnaround at one cycle, and wire
+       stages go only where no loop closes. The credit path is measured with
+       the loop and keeps its fast cells through recovery.
+     - Sign-off ``goals`` at ``mtr_1ghz`` (3,541 updates per 1,000 cycles);
+       the gate's credit path slack (86.0 ps after recovery)
+   * - S4
+     - moderate
+     - A core reset sets the tick period to 64, so on a part clocked at
+       1.0 GHz every rate runs 11% fast and every window is 10% short until
+       71 is written, also after a core reset with the ring software still
+       running.
+     - The integration notes make a write of 71 part of the bring-up after
+       every core ready and before traffic is released, on any part whose
+       core clock is 1.0 GHz, and keep 64 at 900 MHz.
+     - *Hemipode-MTR integration notes*, section *Release 1.2: the 1.0 GHz
+       grade*; ``+test=workload``, which writes 71 mid-traffic
+
+The testbench is locked for this release, so the grade runs the patched
+testbench of release 1.1 at its own clock. One run fails there, and a trace
+with probes in a copy of the RTL placed the fault in the testbench's model, not
+in the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - moderate
+     - ``+test=profile_drain`` at 1.0 ns (and at 0.999 and 1.001 ns, not at
+       0.95 or 1.111 ns): the drain of the saturated bank 7 ends in tick 117.
+       The block writes profile 5 at the first edge of tick 117, keeps window
+       number 40 and reports tick 117, as the interface specifies. The model
+       applied the write in tick 116, when ``reqP_ready`` fell, and moves the
+       restart only when the response returns, 13 cycles after ready rose
+       again. Its 12-cycle hold of the written profile's meters has long
+       ended, so it predicts the requests in between with window number 41.
+     - None in the block. The testbench cannot change in this release, so the
+       run stays a listed miss in ``signoff/pending``.
+     - ``make mtr_1ghz-check-profile-drain-hold``: the run fails as locked
+       and passes with the hold at 40 cycles, on release 1.0's RTL as well
+
+The same trace noted three weaknesses of the testbench, none of which a
+present run turns into a failure. The model's restart correction moves the
+window clock but not the words that it has already predicted. The hold of 12
+cycles follows from no stated bound, and the interface gives none for how
+long a profile write keeps ``reqP_ready`` low. A write to a window-mode profile
+that lands on the edge that ends a window is handled alike by the block and
+the model, but no run reaches it.

@@ -994,6 +994,130 @@ project's own equivalence job, which proves the placed netlist of release 1.0,
 does not conclude on the ECO netlist (run record *Tick period as a functional
 ECO (release 1.1)*).
 
+Release 1.2: the 1.0 GHz grade
+------------------------------
+
+The level ``mtr_1ghz`` is a second speed grade for a part whose core clock
+runs at 1.0 GHz. Its RTL is release 1.1's, the RTL of release 1.0 with the
+tick-period patch applied to a copy, and it is synthesized whole for the new
+period and laid out again in release 1.0's outline. The pin places, SRAM
+places and orientations, header columns and M9 straps are those of release
+1.0, so the chip can take either grade in the same slot. The 900 MHz grade and
+the tick-period ECO keep their layouts, and make rebuilds them unchanged.
+
+Constraints
+~~~~~~~~~~~
+
+The interface constraints are shared: ``constraints/mtr_func_common.sdc``
+holds the clocks' uncertainty, the derates, the port budgets, the resets and
+the crossings, and each grade's file sets the two periods that they are
+derived from. The shift mode is the same for both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - ``clk`` period, reset bound of ``rst_n``, crossing bounds into ``clk`` and into ``ring_clk``
+     - 1,111 ps
+     - 1,000 ps
+   * - Period at which ``ring_clk`` is timed, bound of ``ring_rst_n`` and of the path into the ring segment's scan inputs
+     - 4,444 ps
+     - 5,000 ps
+   * - Scan port budget in the functional mode, a fifth of the period
+     - 222 ps
+     - 200 ps
+
+The 900 MHz grade times the ring clock at four core periods, because at its
+own 5,000 ps the timer finds no common period with 1,111 ps. At 1,000 ps five
+core periods make 5,000 ps, so the 1.0 GHz grade times the ring clock at its
+own period.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The grade's settings are in ``flow/mtr_1ghz.tcl``. An entry that it does not
+set keeps the 900 MHz grade's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - Power grid
+     - M8 straps on a 5.4 um pitch, offset 2.7 um
+     - the plan's estimate of the static drop at 1.0 GHz is near 1.9%; the
+       denser M8 doubles the vias from M8 to M7 and to the M9 straps, which
+       stay the supply pins, and costs no signal track
+   * - Placement
+     - setup repaired toward 50 ps with ideal clocks
+     - without it the placed update loop kept 3.1 ps
+   * - Clock tree
+     - setup repaired toward 50 ps, and toward 40 ps again after hold repair
+     - hold repair spends setup slack down to zero on registers that have a
+       long and a short branch, the loop's history registers among them
+   * - Global routing
+     - setup repaired toward 30 ps
+     - keeps the loop near 50 ps into detailed routing
+   * - Leakage recovery
+     - every cell on a path into the queue entries, the queue counts and the
+       dispatch's written mask keeps its flavour
+     - the queue credit path keeps its fast cells, as the update loop does
+
+Timing gate
+~~~~~~~~~~~
+
+Leakage recovery can only give back what has slack, and the tree and routing
+take margin, so the grade must pass a positive gate at placement and again on
+the first routed database: the design meets the period, SLVT is at most 35% of
+the cells, and the update loop and the queue credit path each keep about 5% of
+the period (50 ps). ``make mtr_1ghz-gate`` writes the report of any saved
+stage. The loop is every path into the banks' L2 and history registers. The
+credit path is every path into the queue entries and counts and the
+dispatch's written mask, which B0's pop decision reaches through the free
+count, the credit check and the queue write enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Update loop (ps)
+     - Credit path (ps)
+     - SLVT
+   * - Placement
+     - +67.9
+     - +76.3
+     - +93.1
+     - 11.6%
+   * - Routed, before recovery
+     - +32.2
+     - +57.1
+     - +86.0
+     - 9.3%
+   * - Final, after recovery
+     - +15.1
+     - +57.1
+     - +86.0
+     - 6.3%
+
+The run records *1.0 GHz grade: the placement gate* and *1.0 GHz grade: the
+first routed pass* give the paths. No RTL change was needed, so the credit
+turnaround stays at one cycle and the latency at 11 cycles.
+
+Tick period at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset sets ``tick_period`` to 64, as in release 1.1, and a 64-cycle
+tick lasts 64 ns at 1.0 GHz. A part whose core clock is 1.0 GHz must therefore
+have 71 written to ``tick_period`` after every core ready and before traffic
+is released, which gives 71 ns, within 0.2% of the 900 MHz grade's 71.1 ns.
+Until that write lands every rate runs 11% fast and every window is 10% short.
+The rule follows the part's core clock, not the grade: a part of either grade
+that runs at 900 MHz keeps 64.
+
 Sizes and margins
 -----------------
 
@@ -1007,6 +1131,11 @@ and about 35 ps setup, which leaves about ``(1078 - 35) / 1.05 - 95``, or
 900 ps, of logic and wire between registers. The SRAM's model gives 218 ps from
 clock to read data and 50 ps setup at every corner, derated by 1.10 to 240 ps.
 It is a typical model only, so all margins at the SRAM are estimates.
+
+At 1.0 GHz the period less the uncertainty leaves 967 ps, and the same flop
+figures leave about ``(967 - 35) / 1.05 - 95``, or 793 ps, 12% less. A path
+from an SRAM read keeps about ``967 - 240 - 35``, or 690 ps, before the
+derate.
 
 Hold margin
 ~~~~~~~~~~~
@@ -1035,31 +1164,37 @@ inside, before OCV, is the period less the outside share and the uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 26 14 14 16 30
 
    * - Interface
      - Outside
      - Inside
+     - Inside at 1.0 GHz
      - Inside path
    * - Requests in
      - 500 ps
      - 578 ps
+     - 467 ps
      - Pin to port register
    * - ``reqP_ready``, responses out
      - 500 ps
      - 578 ps
+     - 467 ps
      - Register to pin
    * - Header in, header out
      - 610 ps
      - 468 ps
+     - 357 ps
      - Pin to stage 1, stage 2 to pin, within the 4 um columns
    * - Ring in, ring out
      - 2.0 ns
      - 2.85 ns
+     - 2.85 ns
      - Pin to ring register, of a 5.0 ns period
 
-The header budget is the tightest, which is why both stages stand in columns
-against their pins. The wire from stage 1 to stage 2 crosses the full width
+The outside shares are wire and the neighbours' logic, so they stay the same
+in nanoseconds at 1.0 GHz and the inside shares shrink. The header budget is
+the tightest, which is why both stages stand in columns against their pins. The wire from stage 1 to stage 2 crosses the full width
 and has the whole cycle.
 
 Area and outline

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Sign-off of several levels, overlapped"""
 
+
 import argparse
 import os
 import subprocess
@@ -86,12 +87,16 @@ def main():
     for entry in args.levels:
         config, out, jobs, limit = entry.rsplit(":", 3)
         limit = int(limit)
+        # Wait until the condition has held for three polls in a row, since a level's sessions can dip between
+        # two of its checks
+        calm = 0
         while True:
             reap()
             tree = children()
             held = sum(len(sessions(level["process"].pid, tree)) for level in running)
             free = available_gb()
-            if not running or (held <= limit and free >= args.free_gb):
+            calm = calm + 1 if held <= limit and free >= args.free_gb else 0
+            if not running or calm >= 3:
                 break
             time.sleep(POLL_S)
         os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
@@ -110,6 +115,11 @@ def main():
         used = sum(sum(sessions(level["process"].pid, tree)) for level in running) / 1024
         peak = max(peak, used)
         time.sleep(POLL_S)
+    for entry in args.levels:
+        config, out = entry.rsplit(":", 3)[:2]
+        print(f"signoff_levels: log of {config}", flush=True)
+        with open(out + ".log") as log:
+            sys.stdout.write(log.read())
     print(f"signoff_levels: all levels ended after {(time.time() - started) / 60:.0f} min, "
           f"{len(failed)} failed{': ' + ', '.join(failed) if failed else ''}; peak of the tool sessions after the "
           f"last start {peak:.1f} GB", flush=True)
