@@ -24,7 +24,13 @@ report_stage 5_groute
 # 3% more slew than this estimate on a branch of the scan-enable tree. Hold is
 # repaired to 10 ps here, since detailed routing takes about 2 ps off it.
 global_route -start_incremental
+if {[setting repair_scan_enable_tree 0]} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 5
+if {[setting repair_scan_enable_tree 0]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup {*}[setup_margin_args route_setup_margin]
 repair_hold 10
 detailed_placement
