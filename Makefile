@@ -307,7 +307,7 @@ CI_DIR := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_DIR); \
 	passed=0; failed=0; failures=""; background=""; \
-	for entry in $(CI_STEPS); do \
+	for entry in $(foreach step,$(CI_STEPS),'$(step)'); do \
 	  step=$${entry%&}; \
 	  if [ "$$step" != "$$entry" ]; then \
 	    echo "ci: step $$step starts in the background"; \
