@@ -376,16 +376,18 @@ ci-mtr_1ghz-floorplan: $(FLOORPLAN_DEF)
 # period ECO on it (mtr_tick) and the 1.0 GHz grade (mtr_1ghz). Then the project's own checks on each final
 # netlist, the equivalence jobs of each level, and the sign-off command at each level. Most of a level's
 # sign-off is the one-thread audit of each mode's constraints, so the levels overlap: scripts/signoff_levels.py
-# starts a level once the levels already running hold at most the given number of tool sessions, their audits,
-# and enough memory is free. Two levels side by side at 8 jobs each ran out of the machine's 47 GB. The command
+# starts a level once the levels already running hold at most the given number of tool sessions and 24 GB
+# are free. At mtr_1ghz the two audits started 21 minutes into the run and took about 96 minutes, and the
+# other checks held up to six more sessions until 45 minutes in. Two levels side by side at 8 jobs each ran
+# out of the machine's 47 GB. The command
 # writes its reports to $(BUILD)/signoff/mtr, $(ECO_BUILD)/signoff/mtr_tick and
 # $(BUILD)/mtr_1ghz/signoff/mtr_1ghz, and the logs beside them.
 .PHONY: signoff
 
 GRADE_BUILD := $(BUILD)/mtr_1ghz
 SIGNOFF_LEVELS = signoff/mtr.toml:$(BUILD)/signoff/mtr:$(SIGNOFF_JOBS):0 \
-  $(ECO_SIGNOFF):$(ECO_BUILD)/signoff/mtr_tick:$(SIGNOFF_JOBS_SECOND):2 \
-  signoff/mtr_1ghz.toml:$(GRADE_BUILD)/signoff/mtr_1ghz:$(SIGNOFF_JOBS_THIRD):4
+  $(ECO_SIGNOFF):$(ECO_BUILD)/signoff/mtr_tick:$(SIGNOFF_JOBS_SECOND):4 \
+  signoff/mtr_1ghz.toml:$(GRADE_BUILD)/signoff/mtr_1ghz:$(SIGNOFF_JOBS_THIRD):6
 
 # The release run is make signoff SIGNOFF_FLAGS=--release.
 signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB) mtr_1ghz-handoff

@@ -393,6 +393,77 @@ not listed here are unchanged.
    * - TT leakage of the standard cells
      - 70.7 uW
 
+Release 1.2: the 1.0 GHz grade
+------------------------------
+
+The level ``mtr_1ghz`` is a second speed grade of the block for a part whose
+core clock runs at 1.0 GHz. It has release 1.1's function, the tick period
+included, and it fits the same slot as the 900 MHz grade. Its outline, every
+signal pin's layer and shape, the M9 supply straps that are its supply pins,
+and the SRAM places are those of release 1.0, and the own floorplan check
+compares them with release 1.0's LEF. The ring clock, the scan shift, the
+resets and the outside port budgets in nanoseconds are the same.
+
+``make mtr_1ghz-handoff`` collects the grade's views in
+``build/mtr_1ghz/handoff``, with the same files as release 1.0's folder and
+its own manifest and readback check. What the chip sees differently:
+
+* The Liberty views are timed at 1.0 GHz. Take the grade's own views for
+  timing, never release 1.0's, because the grade's clock arrival, its port
+  arcs and its inside port shares (467 ps for requests and responses, 357 ps
+  for the header) differ.
+* The power is higher, 101.5 mW on the workload at TT against 92.0 mW, and the
+  TT leakage of the standard cells is 124.5 uW against 70.3 uW, because the
+  grade keeps 6.3% SLVT cells against 3.1%.
+* The scan chains are restitched: 16 chains of 1,153 to 1,154 flops, in the
+  order that ``scan_chains.txt`` of the grade's folder gives. A tester
+  program of release 1.0 or 1.1 does not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Value
+   * - Setup at SS, worst slack
+     - +19.4 ps (functional, 1.000 ns), +4,695 ps (shift)
+   * - Hold at FF, worst slack
+     - +7.0 ps in both modes
+   * - Mean clock arrival at the registers, ``clk`` (SS, TT, FF)
+     - 269, 200 and 162 ps
+   * - Mean clock arrival at the registers, ``ring_clk`` (SS, TT, FF)
+     - 268, 198 and 157 ps
+   * - Power on the workload at TT
+     - 101.5 mW, of which 58.7 mW in the SRAM models (an estimate)
+   * - Static IR drop at TT
+     - 1.66% on VDD, 1.75% on VSS (release 1.0: 1.70% and 1.69%)
+   * - Standard cells
+     - 87,792, besides the 8 SRAMs
+   * - Vt mix
+     - SLVT 6.3%, LVT 16.3%, RVT 77.4%
+   * - TT leakage of the standard cells
+     - 162.8 uW before recovery, 124.5 uW after
+
+These are the figures of the recording run of the sign-off at ``mtr_1ghz`` on
+commit ``71039fa`` (run record *1.0 GHz grade: grid, closure and sign-off*),
+and for cells, flavours and leakage those of ``make mtr_1ghz-handoff`` on the
+same commit.
+The grade is not signed off: one run of the locked testbench fails at its
+clock through a fault of the testbench's model (the same record gives the
+trace), so the bench, coverage, mutant and gate-level checks stay open.
+
+Bring-up at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~
+
+A core reset sets ``tick_period`` to 64, and a 64-cycle tick lasts 64 ns at
+1.0 GHz. On a part whose core clock is 1.0 GHz, write 71 to ``tick_period``
+(index 16 of the ring's profile space) after every core ready and before you
+release traffic. The tick then lasts 71 ns, within 0.2% of the 71.1 ns of a
+900 MHz part. Until the write lands every rate runs 11% fast and every window
+is 10% short, and this holds after a core reset with the ring software still
+running as well. The rule follows the part's core clock, not the grade: a part
+that runs at 900 MHz keeps 64, whichever grade it carries.
+
 What is estimated
 -----------------
 

@@ -1061,6 +1061,11 @@ set keeps the 900 MHz grade's value.
    * - Global routing
      - setup repaired toward 30 ps
      - keeps the loop near 50 ps into detailed routing
+   * - Global routing
+     - design repair sees ``scan_en`` without its case analysis
+     - case analysis holds ``scan_en`` in both modes, so the timer carries no
+       slew down its tree, and setup repair had left a branch of it over the
+       slew limit
    * - Leakage recovery
      - every cell on a path into the queue entries, the queue counts and the
        dispatch's written mask keeps its flavour
@@ -1106,6 +1111,12 @@ count, the credit check and the queue write enables.
 The run records *1.0 GHz grade: the placement gate* and *1.0 GHz grade: the
 first routed pass* give the paths. No RTL change was needed, so the credit
 turnaround stays at one cycle and the latency at 11 cycles.
+
+The bound of the section *Time to B2* holds at 1.0 GHz as well. It counts core
+cycles, and only the ring accesses depend on the clocks: a ring cycle is five
+core cycles instead of 4.5, so a new access reaches a bank at least 24 cycles
+after the previous one ended, and still no more than 24 of any 64 cycles are
+lost.
 
 Tick period at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~~~

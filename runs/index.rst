@@ -189,3 +189,63 @@ column.
      - 0
      - 13,486 (``mtr_tick``, sign-off)
      - `Tick period as a functional ECO (release 1.1) <007-tick-period-eco.rst>`__
+   * - 1.0 GHz grade, placement without setup repair
+     - before ``463c04b``
+     - global placement
+     - +3.1 (ideal clocks; loop +3.1, credit path +57.2)
+     - 0
+     - -
+     - -
+     - -
+     - 15,516
+     - `1.0 GHz grade: the placement gate <008-grade-placement-gate.rst>`__
+   * - 1.0 GHz grade, setup repair on the placement toward 50 ps
+     - ``9aedc27``
+     - global placement
+     - +67.9 (ideal clocks; loop +76.3, credit path +93.1, SLVT 11.6%)
+     - 0
+     - -
+     - -
+     - -
+     - 15,549
+     - `1.0 GHz grade: the placement gate <008-grade-placement-gate.rst>`__
+   * - 1.0 GHz grade, first routed pass
+     - ``463c04b``
+     - GDS, recovered
+     - +3.9 (gate, before recovery; loop +12.0, credit path +46.9)
+     - 0
+     - +8.1 (flow)
+     - 20 tracks
+     - 0
+     - -
+     - `1.0 GHz grade: the first routed pass <009-grade-first-routed-pass.rst>`__
+   * - 1.0 GHz grade, setup margins after the tree and on the global routes
+     - ``9aedc27``
+     - GDS, recovered
+     - +32.2 (gate, before recovery; loop +57.1, credit path +86.0, SLVT 9.3%)
+     - 0
+     - +8.1 (flow)
+     - 20 tracks
+     - 0
+     - -
+     - `1.0 GHz grade: the first routed pass <009-grade-first-routed-pass.rst>`__
+   * - 1.0 GHz grade, credit path kept through recovery, first recording run (stopped)
+     - ``10c2aa7``
+     - GDS, recovered, sign-off up to the layout checks (``electrical`` failed on the scan-enable tree)
+     - +15.1 (flow)
+     - 0
+     - +8.1 (flow)
+     - 20 tracks
+     - 0
+     - -
+     - `1.0 GHz grade: grid, closure and sign-off <010-grade-signoff.rst>`__
+   * - 1.0 GHz grade, scan-enable tree repaired, recording run
+     - ``71039fa``
+     - GDS, recovered, whole sign-off with ``--record`` (SIGNOFF FAIL, 25 passed, the bench miss open)
+     - +19.4 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 20 tracks
+     - 0
+     - -
+     - `1.0 GHz grade: grid, closure and sign-off <010-grade-signoff.rst>`__

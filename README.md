@@ -8,7 +8,18 @@ on a 900 MHz core clock. Eight banks each hold 128 meter words in a two-port
 and writes both on its own clock. The parser's 512-bit header bus crosses the
 block on two register stages. Release 1.1 adds a programmable tick period,
 made as a functional ECO on the routed database of release 1.0 and signed off
-as the level `mtr_tick`.
+as the level `mtr_tick`. Release 1.2 adds a second speed grade, `mtr_1ghz`,
+for a core clock of 1.0 GHz in the same outline and pins.
+
+## Releases
+
+| Release | Commit | Levels | Verdict | Run |
+|---|---|---|---|---|
+| 1.0 | `1a27948` | `mtr` | SIGNOFF PASS, 30 checks passed | release run on `1a27948` (run 006) |
+| 1.1 | `63212b8` | `mtr`, `mtr_tick` | SIGNOFF PASS at both, 30 checks passed at each | release run on `63212b8` (run 007) |
+| 1.2 | not yet released | `mtr`, `mtr_tick`, `mtr_1ghz` | `mtr_1ghz` is not signed off: one bench run of the locked testbench fails at 1.0 GHz (section Release 1.2) | recording run at `mtr_1ghz` (run 010); no release run yet |
+
+A release is named by its commit. A clone of main carries no tags.
 
 <img src="doc/units.png" alt="Placement by unit" width="440">
 
@@ -21,6 +32,52 @@ south SRAM pairs is the profile read ports, which synthesis left at the top
 level, and the dispatch itself lies north of the north pairs, under the
 ingress (the specification's floorplan section gives the nets). `make
 units-picture` draws it from the final DEF.
+
+## Release 1.2
+
+Release 1.2 adds the level `mtr_1ghz`, a second speed grade for a part whose
+core clock runs at 1.0 GHz. It takes release 1.1's RTL, synthesized whole for
+the new period, and lays it out again in release 1.0's outline, with the same
+pins, SRAM places and M9 supply straps, so the chip can take either grade in
+the same slot. The interface constraints are shared by both grades, and each
+grade's file sets the period and the bounds derived from it. The grade's own
+layout settings (`flow/mtr_1ghz.tcl`) strengthen the grid on M8, repair setup
+toward margins after placement, after the tree and on the global routes, and
+keep the queue credit path fast through recovery. The specification's section
+*Release 1.2: the 1.0 GHz grade* gives the design, and runs 008 to 010 give
+the records. The 900 MHz grade and the tick-period ECO are unchanged: make
+rebuilds release 1.0's `6_final.def` with SHA-256 `515a5d94...` and release
+1.1's `7_eco.def` with `5349b649...`, as a clean build of `f4065b2` gave.
+
+The grade is **not signed off**. Its layout meets every target, and its
+recording run on `71039fa` passes every check but four, which stand in
+`signoff/pending`: one run of the locked testbench, `+test=profile_drain`,
+fails at 1.0 ns, coverage and mutants stop on it, and the gate-level runs
+repeat it on both netlists. A
+trace placed the fault in the testbench's model, which predicts a profile
+write's window clock from the cycle when `reqP_ready` falls and holds the
+written profile's meters for too few cycles (the design review's finding G1).
+`make mtr_1ghz-check-profile-drain-hold` shows the run failing as locked and
+passing with the hold at 40 cycles. The testbench is locked for this release,
+so it stays a listed miss. No release run of release 1.2 has been made yet.
+
+| Target at `mtr_1ghz` | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; `bench`, `coverage` and `mutants` open on the listed miss; `gatesim` failed on the same run, whose rows went into `signoff/pending` after the run had started | recording run, `71039fa` |
+| Core clock, setup at SS with 5% OCV | 1.000 ns, 33 ps uncertainty | +19.4 ps worst slack (func), +4,695 ps (shift) | sign-off `71039fa` |
+| Hold at FF | 8 ps uncertainty | +7.0 ps worst slack in both modes | sign-off `71039fa` |
+| Placement gate (S2) | period met, update loop and credit path about 50 ps, SLVT at most 35% | +67.9 ps, loop +76.3 ps, credit path +93.1 ps, 11.6% SLVT | run 008, `9aedc27` |
+| Routed gate (S2) | as at placement, before recovery | +32.2 ps, loop +57.1 ps, credit path +86.0 ps, 9.3% SLVT | run 009, `9aedc27` |
+| Outline, pins, supply pins (S1) | release 1.0's | equal to release 1.0's LEF: 1,387 signal pins, 14 VDD and 14 VSS straps, 8 SRAM places; 52.65% at the floorplan | own floorplan check on the final DEF, `71039fa` |
+| Static IR drop | at most 2% per rail, 1.8 mW per SRAM | 1.66% on VDD, 1.75% on VSS (release 1.0: 1.70% and 1.69%) | sign-off `71039fa` |
+| Power on the workload at TT | reported | 101.5 mW, of which 58.7 mW in the SRAM models (an estimate) | sign-off `71039fa` |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 6.3%, LVT 16.3%, RVT 77.4% (before: 9.3%, 20.6%, 70.1%) | own checks and `make mtr_1ghz-handoff`, `71039fa` |
+| TT leakage of the standard cells | reported before and after recovery | 162.8 uW before, 124.5 uW after | `make mtr_1ghz-handoff`, `71039fa` |
+| Throughput, latency | at least 3,500 per 1,000 cycles, at most 14 cycles | 3,541 and 11 cycles | testbench at `mtr_1ghz`, sign-off `71039fa` |
+| Scan shift | 16 chains within 10% | 16 chains of 1,153 to 1,154 flops; shift simulation passes | own checks, `71039fa` |
+| Own checks | pass on the final netlist | scan shift, four-state, reset views, header at 2 flops, Vt mix, window wrap, clock gates and floorplan pass | own checks, `71039fa` |
+| Equivalence | synthesized and placed netlists equal to the RTL | EQUIVALENT, both | `make mtr_1ghz-equiv`, `71039fa` |
+| Testbench, coverage, mutants, gate level | every run passes; 90%; 26 of 30, 14 of 20 | 15 of 16 bench items pass, `profile_drain` fails through the bench's model (listed); coverage and mutants stop on it; gatesim passes the other 11 runs on both netlists and repeats the miss | sign-off `71039fa`, design review G1 |
 
 ## Release 1.1
 
@@ -100,6 +157,10 @@ and run 006 gives the release.
 
 Release 1.0 is **signed off** at `mtr`, and release 1.1 at `mtr` and
 `mtr_tick`: the release run on `63212b8` gives SIGNOFF PASS at both levels.
+The 1.0 GHz grade of release 1.2 is built to its hand-off views and meets
+its layout targets, but it is **not signed off**, because one run of the
+locked testbench fails at its clock (section Release 1.2), and no release run
+of release 1.2 has been made.
 The testbench changes of release 1.1's findings were run again at `mtr`
 (bench, coverage, mutants and gatesim), with the same figures as before.
 
@@ -121,6 +182,26 @@ Closed since release 1.0:
 - The floorplan section of the specification now names the nets that place
   the dispatch and the profile read ports, and what a region or a pin change
   would gain.
+
+Open at release 1.2:
+
+- `mtr_1ghz:bench` (`+test=profile_drain`), `mtr_1ghz:coverage`,
+  `mtr_1ghz:mutants` and `mtr_1ghz:gatesim` stand in `signoff/pending`. The
+  bench's model is at fault (design review, finding G1), and the testbench is
+  locked for this release. Coverage and mutants at the grade's clock are
+  therefore not measured; the same RTL and bench give 99.7% and 99.6%, 27 of
+  30 and 15 of 20 at `mtr_tick`, at 1.111 ns.
+- The trace of that run found three more weaknesses of the testbench that no
+  present run turns into a failure: the model's restart correction does not
+  predict again the words that it has already predicted, the 12-cycle hold
+  follows from no stated bound, and no run writes a window-mode profile on the
+  edge that ends a window.
+- `make signoff` now overlaps the three levels' sign-offs
+  (`scripts/signoff_levels.py`), and its run time has not been measured yet.
+- The flow's timer carries no slew down the scan-enable tree, which case
+  analysis holds in both modes. The grade lifts the case analysis for design
+  repair on the global routes; the 900 MHz grade, which passed without it,
+  keeps its flow.
 
 Open or worth knowing, none of which the sign-off judges:
 
@@ -172,14 +253,20 @@ link to a folder with room for a few GB before you start.
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the testbench with coverage and mutants, the flow through
 placement, the equivalence of the placed netlist, the early constraint checks
-and the floorplan check at `mtr`, then the testbench and the early constraint
-checks at `mtr_tick`, goes on past a failed step, and fails if any step
-failed. From a clean clone it took 14 minutes 23 seconds on commit
-`30e20ba`, with a sign-off run sharing the machine.
+and the floorplan check at `mtr`; the testbench and the early constraint
+checks at `mtr_tick`; and at `mtr_1ghz` the lock, design and bench checks, the
+flow through placement, the equivalence of its synthesized and placed
+netlists, the early constraint checks and the floorplan check against release
+1.0's floorplan. The bench step at `mtr_1ghz` passes with its listed miss open.
+It goes on past a failed step and fails if any step failed. From a clean
+clone with an empty HOME it passed its 12 steps in 22 minutes 43 seconds on
+commit `488ccf8`, with a sign-off run sharing the machine. The early checks of
+the three levels take the longest (414, 575 and 521 s), the last two in the
+background.
 
 | Command | What it builds |
 |---|---|
-| `make ci` | the seven steps of continuous integration |
+| `make ci` | the twelve steps of continuous integration |
 | `make synth` | the synthesized netlist, with cell counts by unit |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make final` | clock trees, routing, leakage recovery, the final DEF, netlist and GDS |
@@ -197,13 +284,22 @@ failed. From a clean clone it took 14 minutes 23 seconds on commit
 | `make eco-equiv`, `make eco-equiv-layout` | equivalence of the synthesized patched copy with the patched RTL, and of the ECO netlist with that copy; `make eco-equiv-layout-rtl` is the one-step job, which ends with no answer |
 | `make eco-bench`, `make eco-early` | the testbench, coverage and mutants at `mtr_tick`, and the early constraint checks on the patched floorplan |
 | `make eco-checks` | the own checks on the ECO netlist, the patched RTL and the patched testbench |
+| `make mtr_1ghz-TARGET` | any target above for the 1.0 GHz grade, in `build/mtr_1ghz` (it runs `make GRADE=mtr_1ghz TARGET`) |
+| `make mtr_1ghz-gate GATE_STAGES="3_place 5_route"` | the grade's timing gate of each saved stage: worst paths, update loop, credit path, tick flops, Vt mix and the review's named paths |
+| `make mtr_1ghz-check-floorplan-final` | the floorplan check on the grade's final DEF, against release 1.0's floorplan and LEF (`make views` first); `make mtr_1ghz-case-floorplan-pin-shifted` plants a shifted pin |
+| `make mtr_1ghz-check-profile-drain-hold` | the bench's `profile_drain` run at 1.0 ns as locked, which must fail, and with a 40-cycle hold, which must pass |
+| `make mtr_1ghz-grade-picture` | the grade's placement by unit for run 010 |
 | `make write-lanes` | the cells that write lanes 2 and 3 keep in the synthesized netlist (needs the `z3` solver) |
-| `make signoff` | everything from synthesis to the hand-off views of both levels, then the own checks and the equivalence jobs of both levels, and the whole sign-off at `mtr` and at `mtr_tick` |
+| `make signoff` | everything from synthesis to the hand-off views of the three levels, then the own checks and the equivalence jobs of each level, and the whole sign-off at `mtr`, `mtr_tick` and `mtr_1ghz`, overlapped |
 
 `make signoff` from a clean clone, with `build/` linked to an empty folder,
-builds both levels and runs their sign-offs one after the other, at
-`SIGNOFF_JOBS` (default 8) jobs each, so that each level audits the
-constraints of its two modes side by side. For release 1.1 (`63212b8`) it
+builds the three levels and runs their sign-offs overlapped. The first starts
+at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
+once the first holds at most four tool sessions, its two one-thread audits
+and two more, and the third at `SIGNOFF_JOBS_THIRD` (4) once the two hold at
+most six, each with 24 GB free. This schedule has not been timed yet. Before it, with two levels
+run one after the other at 8 jobs each, so that each level audited the
+constraints of its two modes side by side, for release 1.1 (`63212b8`) it
 took 3 hours 44 minutes on 15 cores: 23 minutes for both layouts, the
 hand-off views, the own checks and the equivalence jobs, then 1 hour 37
 minutes for the sign-off at `mtr` and 1 hour 43 minutes at `mtr_tick`. Most
