@@ -571,10 +571,11 @@ in the block:
        restart only when the response returns, 13 cycles after ready rose
        again. Its 12-cycle hold of the written profile's meters has long
        ended, so it predicts the requests in between with window number 41.
+       Release 1.0's RTL fails the same run in the same way at 1.0 ns.
      - None in the block. The testbench cannot change in this release, so the
        run stays a listed miss in ``signoff/pending``.
      - ``make mtr_1ghz-check-profile-drain-hold``: the run fails as locked
-       and passes with the hold at 40 cycles, on release 1.0's RTL as well
+       and passes with the hold at 40 cycles
 
 The same trace noted three weaknesses of the testbench, none of which a
 present run turns into a failure. The model's restart correction moves the

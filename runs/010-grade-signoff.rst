@@ -143,7 +143,7 @@ commit ``71039fa``, took 1 hour 58 minutes. It wrote the grade's 15 figures to
 ``signoff/pending``. ``gatesim`` failed on the same run of the same testbench,
 on both netlists, and its two rows went into ``signoff/pending`` while the run
 was going. A run of ``gatesim`` alone on the same commit and layout
-(``--only gatesim``, 13 minutes) then gave ``OPEN  gatesim 22 of 24 items
+(``--only gatesim``, 12 minutes) then gave ``OPEN  gatesim 22 of 24 items
 passed``, the same two runs open on their rows.
 
 .. list-table::
