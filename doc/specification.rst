@@ -1064,8 +1064,7 @@ set keeps the 900 MHz grade's value.
    * - Global routing
      - design repair sees ``scan_en`` without its case analysis
      - case analysis holds ``scan_en`` in both modes, so the timer carries no
-       slew down its tree, and setup repair had left a branch of it over the
-       slew limit
+       slew down its tree, and a branch of it had stayed over the slew limit
    * - Leakage recovery
      - every cell on a path into the queue entries, the queue counts and the
        dispatch's written mask keeps its flavour

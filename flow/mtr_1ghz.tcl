@@ -32,6 +32,5 @@ set layout_settings(route_setup_margin) 30
 # Scan-enable tree
 # scan_en is held by case analysis in both modes, so the timer carries no slew down its tree, and design
 # repair on the global routes left a long branch of the tree on a BUFx2 (358 ps of slew at SS against a limit
-# of 320 ps at sign-off). The branch came out of setup repair at this grade's margins. The case analysis is
-# lifted for that repair.
+# of 320 ps at sign-off). The case analysis is lifted for that repair.
 set layout_settings(repair_scan_enable_tree) 1

@@ -47,9 +47,9 @@ The net is the second level of the scan-enable tree, ``scan_en_level2_0``,
 with 39 fF of wire from x = 24 to 125 um on a BUFx2. ``scan_en`` is held by case
 analysis in both modes, so the flow's timer carried no slew down the tree (it
 read 35.7 ps on the pin), and design repair could not see the branch. With the
-case analysis lifted the same session reads 370 ps. Setup repair at the grade's
-margins had put inverters on that branch, which is why release 1.0, with the
-same tree, had passed. The grade's settings now lift the case analysis for
+case analysis lifted the same session reads 370 ps. Release 1.0's tree, built
+and repaired in the same way, happens to stay under the limit. The grade's
+settings now lift the case analysis for
 design repair on the global routes (commit ``71039fa``). The same pin then
 reads 151 ps, and the second recording run passes ``electrical``.
 
