@@ -297,7 +297,11 @@ builds the three levels and runs their sign-offs overlapped. The first starts
 at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
 once the first holds at most four tool sessions, its two one-thread audits
 and two more, and the third at `SIGNOFF_JOBS_THIRD` (4) once the two hold at
-most six, each with 24 GB free. This schedule has not been timed yet. Before it, with two levels
+most six, each with 24 GB free. This schedule has not been timed yet. Each
+sign-off process itself holds 8 to 11 GB at this size, besides about 2.5 GB
+for each timer session: with `mtr` in its audits and `mtr_tick` started
+beside it at 6 jobs, the machine had 3.2 GB left at the lowest. The free
+memory rule therefore lets at most two levels run at once. Before it, with two levels
 run one after the other at 8 jobs each, so that each level audited the
 constraints of its two modes side by side, for release 1.1 (`63212b8`) it
 took 3 hours 44 minutes on 15 cores: 23 minutes for both layouts, the
