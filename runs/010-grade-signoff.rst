@@ -196,3 +196,45 @@ and passes with the hold at 40 cycles. The testbench is locked for this
 release, so ``bench`` stays open in ``signoff/pending``, and so do
 ``coverage``, ``mutants`` and ``gatesim``, which stop on the same run. The grade
 is therefore not signed off.
+
+The released levels on the shared constraints
+---------------------------------------------
+
+Release 1.2 moved the interface constraints of the 900 MHz grade into the
+shared file, so both released levels were signed off again on commit
+``cc10f6d``, with the layouts that make rebuilds unchanged (release 1.0's
+``6_final.def`` 515a5d94..., release 1.1's ``7_eco.def`` 5349b649...). The
+two runs overlapped as ``make signoff`` now schedules them: ``mtr`` at 8 jobs,
+and ``mtr_tick`` at 6 jobs 34 minutes later, once ``mtr`` held only its two
+audits and its last few checks::
+
+    SIGNOFF PASS mtr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mtr_tick: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Jobs
+     - Run time
+     - Setup at SS
+     - Hold at FF
+     - Power
+   * - ``mtr``
+     - 8
+     - 2 h 3 min
+     - +22.4 ps
+     - +7.1 ps
+     - 92.0 mW
+   * - ``mtr_tick``
+     - 6
+     - 1 h 53 min
+     - +13.8 ps
+     - +7.1 ps
+     - 92.2 mW
+
+Both give release 1.0's and 1.1's figures, and ``record`` passes at both.
+Together they took 2 hours 26 minutes, against 3 hours 20 minutes one after
+the other for release 1.1. Each sign-off process held 8 to 11 GB itself,
+besides about 2.5 GB for each timer session, and the machine had 3.2 GB left
+at the lowest, so no third level could have joined them.

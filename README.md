@@ -160,7 +160,9 @@ Release 1.0 is **signed off** at `mtr`, and release 1.1 at `mtr` and
 The 1.0 GHz grade of release 1.2 is built to its hand-off views and meets
 its layout targets, but it is **not signed off**, because one run of the
 locked testbench fails at its clock (section Release 1.2), and no release run
-of release 1.2 has been made.
+of release 1.2 has been made. On the shared constraints of release 1.2,
+whole sign-offs of commit `cc10f6d` give SIGNOFF PASS at `mtr` and at
+`mtr_tick`, 30 checks each, with release 1.0's and 1.1's figures (run 010).
 The testbench changes of release 1.1's findings were run again at `mtr`
 (bench, coverage, mutants and gatesim), with the same figures as before.
 
@@ -197,7 +199,8 @@ Open at release 1.2:
   follows from no stated bound, and no run writes a window-mode profile on the
   edge that ends a window.
 - `make signoff` now overlaps the three levels' sign-offs
-  (`scripts/signoff_levels.py`), and its run time has not been measured yet.
+  (`scripts/signoff_levels.py`). Its whole run time has not been measured
+  yet; two levels overlapped by hand took 2 hours 26 minutes (run 010).
 - The flow's timer carries no slew down the scan-enable tree, which case
   analysis holds in both modes. The grade lifts the case analysis for design
   repair on the global routes; the 900 MHz grade, which passed without it,
@@ -297,11 +300,14 @@ builds the three levels and runs their sign-offs overlapped. The first starts
 at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
 once the first holds at most four tool sessions, its two one-thread audits
 and two more, and the third at `SIGNOFF_JOBS_THIRD` (4) once the two hold at
-most six, each with 24 GB free. This schedule has not been timed yet. Each
-sign-off process itself holds 8 to 11 GB at this size, besides about 2.5 GB
-for each timer session: with `mtr` in its audits and `mtr_tick` started
-beside it at 6 jobs, the machine had 3.2 GB left at the lowest. The free
-memory rule therefore lets at most two levels run at once. Before it, with two levels
+most six, each with 24 GB free. The whole schedule has not been timed yet.
+Two levels overlapped by hand this way, on `cc10f6d`, took 2 hours 26 minutes
+together: `mtr` at 8 jobs in 2 hours 3 minutes, and `mtr_tick`, started at 6
+jobs 34 minutes later, in 1 hour 53 minutes, against 3 hours 20 minutes one
+after the other for release 1.1. Each sign-off process itself holds 8 to 11 GB
+at this size, besides about 2.5 GB for each timer session, and the machine
+had 3.2 GB left at the lowest. The free memory rule therefore lets at most
+two levels run at once. Before it, with two levels
 run one after the other at 8 jobs each, so that each level audited the
 constraints of its two modes side by side, for release 1.1 (`63212b8`) it
 took 3 hours 44 minutes on 15 cores: 23 minutes for both layouts, the
