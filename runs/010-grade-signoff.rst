@@ -201,8 +201,9 @@ The released levels on the shared constraints
 ---------------------------------------------
 
 Release 1.2 moved the interface constraints of the 900 MHz grade into the
-shared file, so both released levels were signed off again on commit
-``cc10f6d``, with the layouts that make rebuilds unchanged (release 1.0's
+shared file, so both released levels were signed off again, ``mtr`` on
+commit ``a58036f`` and ``mtr_tick`` on ``cc10f6d`` (the two differ only in
+documents and a comment of the 1.0 GHz grade's settings), with the layouts that make rebuilds unchanged (release 1.0's
 ``6_final.def`` 515a5d94..., release 1.1's ``7_eco.def`` 5349b649...). The
 two runs overlapped as ``make signoff`` now schedules them: ``mtr`` at 8 jobs,
 and ``mtr_tick`` at 6 jobs 34 minutes later, once ``mtr`` held only its two

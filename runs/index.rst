@@ -250,7 +250,7 @@ column.
      - -
      - `1.0 GHz grade: grid, closure and sign-off <010-grade-signoff.rst>`__
    * - Released levels on the shared constraints, two sign-offs overlapped
-     - ``cc10f6d``
+     - ``a58036f``, ``cc10f6d``
      - whole sign-off at ``mtr`` (8 jobs) and ``mtr_tick`` (6 jobs) side by side (SIGNOFF PASS, 30 passed at each)
      - +22.4 (``mtr``), +13.8 (``mtr_tick``), sign-off
      - 0

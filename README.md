@@ -161,8 +161,9 @@ The 1.0 GHz grade of release 1.2 is built to its hand-off views and meets
 its layout targets, but it is **not signed off**, because one run of the
 locked testbench fails at its clock (section Release 1.2), and no release run
 of release 1.2 has been made. On the shared constraints of release 1.2,
-whole sign-offs of commit `cc10f6d` give SIGNOFF PASS at `mtr` and at
-`mtr_tick`, 30 checks each, with release 1.0's and 1.1's figures (run 010).
+whole sign-offs of commits `a58036f` (`mtr`) and `cc10f6d` (`mtr_tick`),
+which differ only in documents and a comment of the grade's settings, give
+SIGNOFF PASS at `mtr` and at `mtr_tick`, 30 checks each, with release 1.0's and 1.1's figures (run 010).
 The testbench changes of release 1.1's findings were run again at `mtr`
 (bench, coverage, mutants and gatesim), with the same figures as before.
 
@@ -301,7 +302,7 @@ at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
 once the first holds at most four tool sessions, its two one-thread audits
 and two more, and the third at `SIGNOFF_JOBS_THIRD` (4) once the two hold at
 most six, each with 24 GB free. The whole schedule has not been timed yet.
-Two levels overlapped by hand this way, on `cc10f6d`, took 2 hours 26 minutes
+Two levels overlapped by hand this way (run 010) took 2 hours 26 minutes
 together: `mtr` at 8 jobs in 2 hours 3 minutes, and `mtr_tick`, started at 6
 jobs 34 minutes later, in 1 hour 53 minutes, against 3 hours 20 minutes one
 after the other for release 1.1. Each sign-off process itself holds 8 to 11 GB
