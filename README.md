@@ -263,8 +263,9 @@ flow through placement, the equivalence of its synthesized and placed
 netlists, the early constraint checks and the floorplan check against release
 1.0's floorplan. The bench step at `mtr_1ghz` passes with its listed miss open.
 It goes on past a failed step and fails if any step failed. From a clean
-clone with an empty HOME it passed its 12 steps in 22 minutes 43 seconds on
-commit `488ccf8`, with a sign-off run sharing the machine. The early checks of
+clone with an empty HOME it passed its 12 steps in 20 minutes 35 seconds on
+commit `abc2f65` with the machine otherwise idle, and in 22 minutes 43 seconds
+on `488ccf8` with a sign-off run sharing it. The early checks of
 the three levels take the longest (414, 575 and 521 s), the last two in the
 background.
 
