@@ -376,6 +376,7 @@ module mtr import mtr_pkg::*; #(
     .clk(clk),
     .rst(core_reset),
     .ring_reset(ring_reset_seen_in_core),
+    .core_running(core_running),
     .tick(tick),
     .tick_advance(tick_advance),
     .access_request(ring_request_in_core),

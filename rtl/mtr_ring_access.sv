@@ -6,6 +6,7 @@ module mtr_ring_access import mtr_pkg::*; #(
   input  logic clk,
   input  logic rst,
   input  logic ring_reset,
+  input  logic core_running,
   input  logic [TICK_BITS-1:0] tick,
   input  logic tick_advance,
 
@@ -193,9 +194,12 @@ module mtr_ring_access import mtr_pkg::*; #(
         IDLE: begin
           abandoned <= 1'b0;
           if (!request_live) begin
-            stale <= 1'b0;
+            // Perform no request before the clear has ended
+            if (core_running) begin
+              stale <= 1'b0;
+            end
           end else if (stale) begin
-            // A request level still high after a core reset is answered, not performed
+            // A request level seen from a core reset until the core runs is answered, not performed
             acknowledge <= 1'b1;
             state <= ACKNOWLEDGE;
           end else if (!access_space && access_index > 10'd15) begin
@@ -250,7 +254,9 @@ module mtr_ring_access import mtr_pkg::*; #(
 
         ACKNOWLEDGE: begin
           if (!request_live) begin
-            stale <= 1'b0;
+            if (core_running) begin
+              stale <= 1'b0;
+            end
             acknowledge <= 1'b0;
             state <= IDLE;
           end

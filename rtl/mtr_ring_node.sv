@@ -87,7 +87,8 @@ module mtr_ring_node import mtr_pkg::*; (
       access_request <= 1'b0;
       answered_by_reset <= 1'b0;
     end else begin
-      if (waiting && !access_acknowledge) begin
+      // A node that has seen the core reset answers the waiting access itself and never raises its request
+      if (waiting && !access_acknowledge && !core_reset && !answered_by_reset) begin
         waiting <= 1'b0;
         access_request <= 1'b1;
       end

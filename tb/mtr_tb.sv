@@ -2254,6 +2254,42 @@ module mtr_tb;
         @(cycle_done);
     end
 
+    phase("rst_n pulses of 0.3 ns from 3 ns before to 3 ns after the take of a write, the ring empty or full, each write read back after the clear");
+    for (int step = 0; step < 96; step++) begin
+      meter = 8 * (110 + step % 16) + step % 8;
+      read_profile(1);
+
+      // Send at a falling ring edge, so the node sees the request 7.5 ns later
+      @(ring_event);
+      ring_noise = step % 2 == 0 ? 0 : 100;
+      if (step % 4 < 2)
+        id = ring_send(KIND_WRITE, 6'd0, 1'b1, meter, mtr_model::make_word(1, step, 0, 100 + step));
+      else
+        id = ring_send(KIND_WRITE, 6'd0, 1'b0, 2, {39'b0, window(100 + step, 4, 3, 0)});
+      fall = $realtime + 1.5 * RING_PERIOD_NS - 3.0 + 0.25 * (step / 4);
+      #(fall - $realtime);
+      drop_core_reset();
+      #0.3;
+      rst_n = 1'b1;
+      release_cycles = 0;
+
+      // Open the slots only after the node has seen the reset end
+      repeat (12) @(ring_event);
+      ring_noise = 0;
+      ring_wait(id, result);
+      if (result.lost)
+        fail($sformatf("%s lost at a 0.3 ns rst_n pulse %0.2f ns from the take", kind_name[1 + 2 * (step % 4 / 2)],
+                       0.25 * (step / 4) - 3.0));
+      while (!core_ready)
+        @(cycle_done);
+
+      // Check that the reset left the word and the profile at 0, whatever the answer
+      if (step % 4 < 2)
+        read_meter(meter);
+      else
+        read_profile(2);
+    end
+
     phase("ring_rst_n falls while the core side performs an access, 0.25 ns steps, traffic running");
     set_profile(0, token(150, 0, 250, 4));
     set_profile(1, token(200, 4, 250, 6));

@@ -28,8 +28,8 @@
    );
  
    mtr_ingress u_ingress (
-@@ -378,6 +386,10 @@
-     .ring_reset(ring_reset_seen_in_core),
+@@ -379,6 +387,10 @@
+     .core_running(core_running),
      .tick(tick),
      .tick_advance(tick_advance),
 +    .period_write(period_write),
@@ -41,7 +41,7 @@
      .access_space(ring_space),
 --- a/rtl/mtr_ring_access.sv
 +++ b/rtl/mtr_ring_access.sv
-@@ -9,6 +9,11 @@
+@@ -10,6 +10,11 @@
    input  logic [TICK_BITS-1:0] tick,
    input  logic tick_advance,
  
@@ -53,7 +53,7 @@
    input  logic access_request,
    input  logic access_write,
    input  logic access_space,
-@@ -61,6 +66,9 @@
+@@ -62,6 +67,9 @@
    logic performing;
    logic finish;
    logic [TICK_BITS-1:0] write_tick;
@@ -63,7 +63,7 @@
    logic acknowledge;
    logic answer_load;
    logic [1:0] answer_status;
-@@ -117,6 +125,14 @@
+@@ -118,6 +126,14 @@
    assign performing = state == DRAIN || state == HOLD || state == WRITE || state == METER;
    assign finish = write_ready | meter_done;
  
@@ -78,7 +78,7 @@
    // Report the tick from which the new window phase counts
    assign write_tick = tick + {{(TICK_BITS - 1){1'b0}}, tick_advance};
  
-@@ -127,14 +143,21 @@
+@@ -128,14 +144,21 @@
      answer_data = '0;
      case (state)
        IDLE: begin
@@ -102,8 +102,8 @@
            answer_load = 1'b1;
            answer_data = {{(WORD_BITS - PROFILE_BITS){1'b0}}, profile_read_data};
          end else if (!profile_write_valid) begin
-@@ -198,7 +221,7 @@
-             // A request level still high after a core reset is answered, not performed
+@@ -202,7 +225,7 @@
+             // A request level seen from a core reset until the core runs is answered, not performed
              acknowledge <= 1'b1;
              state <= ACKNOWLEDGE;
 -          end else if (!access_space && access_index > 10'd15) begin
@@ -111,7 +111,7 @@
              acknowledge <= 1'b1;
              state <= ACKNOWLEDGE;
            end else if (!access_space) begin
-@@ -209,9 +232,9 @@
+@@ -213,9 +236,9 @@
            end
          end
  

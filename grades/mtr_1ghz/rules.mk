@@ -34,3 +34,6 @@ runs/010-grade-units.png: $(FINAL_DEF) flow/unit_picture.py
 
 .PHONY: grade-picture
 grade-picture: runs/010-grade-units.png
+
+# The bench reads the patched copy
+bench: $(RTL) $(TB)
