@@ -82,12 +82,22 @@ first full pass through the flow, and their rows say so.
        accepted and lost. The ring node takes and drops requests addressed
        to it in the same way.
      - The reset synchronizers assert asynchronously (flops with asynchronous
-       clear, not on the chains). Their output forces ready low, stops the
-       ring node and clears header valid in the same cycle. The asynchronous
-       path has a written exception.
+       clear, not on the chains). Their output forces ready low and clears
+       header valid in the same cycle, and the asynchronous path has a
+       written exception. The ring node sees the core reset through two more
+       flops of ``ring_clk``, so it can still take a request for up to three
+       ring edges after ``rst_n`` falls. Such a request is answered "core in
+       reset" and has no effect: the core side performs no request level that
+       it sees before the core runs again, and a node that has seen the core
+       reset never raises its request.
      - ``+test=core_reset`` and ``+test=ring_reset``, each reset alone in
-       mid-traffic, with an assertion that no transfer is accepted during
-       reset, and an access in the first cycle after each reset ends
+       mid-traffic, with a check that ``reqP_ready``, ``rspP_valid`` and
+       ``hdr_out_valid`` are low just after ``rst_n`` falls, and an access in
+       the first cycle after each reset ends. For the ring port, the
+       ``+test=reset_cross`` phase that sends meter and profile writes across
+       0.3 ns ``rst_n`` pulses, from 3 ns before to 2.75 ns after the ring
+       edge that takes them, with the ring empty or full, and reads every one
+       back after the clear
    * - L3
      - moderate
      - A core reset just after the core raised acknowledge clears the
@@ -356,7 +366,8 @@ says what covers it.
        was then performed twice (``+test=ring_reset``), so the core side now
        masks the request after a ring reset until it has seen it low.
      - ``+test=reset_cross``, both resets falling at instants swept across
-       the other clock's period, every access answered exactly once. The
+       the other clock's period, every access answered exactly once, and
+       every write sent across a short core reset read back after the clear. The
        assertion that each side's view of the other reset changes only at
        its own clock edges reads the RTL hierarchy, so it runs in
        ``make check-reset-views`` and not in the sign-off runs

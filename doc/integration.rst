@@ -68,8 +68,11 @@ Clocks
      - 200 MHz (5.0 ns)
      - Register ring, asynchronous to ``clk``
 
-The block needs no phase or frequency relation between the two clocks, since
-all signals between them are synchronized inside it. A ring access crosses as
+The block needs no phase relation between the two clocks, since all signals
+between them are synchronized inside it. ``ring_clk`` must not run faster than
+200 MHz: the specification's *Time to B2* bound counts on a ring cycle of at
+least 4.5 ``clk`` cycles, and with a faster ring a group can reach B2 late
+enough to take the wrong tick. A ring access crosses as
 a request level from the ring node and an acknowledge level back, each through
 two flops of the receiving clock, and the flit and the answer are held stable
 while those levels are up. Each reset's copy in the other domain passes two
@@ -107,8 +110,9 @@ answered with "core in reset" and have no effect. A ring reset alone leaves the
 meters running, and a core reset alone leaves the ring passing flits.
 
 A ring reset during an access to this node loses the response. The core side
-still finishes the access, so a write may or may not have taken effect, and
-you can read the word back to find out.
+still finishes the access, so a write may or may not have taken effect. Read
+a meter word back to find out. Write a profile again, since no read gives the
+tick at which its window clock restarted.
 
 Request flow control
 --------------------
@@ -118,9 +122,9 @@ clear, it falls when the beat buffer or a reorder buffer is nearly full, and
 for the whole of a profile write over the ring. A profile write stops request
 intake until every accepted request has left the bank pipes, then writes the
 profile and lets requests in again. Profile reads do not touch
-``reqP_ready``. A meter access holds only its own bank, for up to 12 cycles, so
-it lowers ``reqP_ready`` only if that bank's queue fills and the beats back up
-behind it.
+``reqP_ready``. A meter access holds only its own bank, whose responses pause
+for at most 14 cycles, so it lowers ``reqP_ready`` only if that bank's queue
+fills and the beats back up behind it.
 
 Port timing
 -----------

@@ -157,6 +157,8 @@ form a beat. ``reqP_ready`` is a register, so it never depends on
 is in reset, during the meter clear that follows a reset, while the two-entry
 beat buffer is full, while any port's 32-entry response buffer could not
 take another beat, and while a ring write to a profile is in progress.
+A request may be withdrawn or changed while ``reqP_ready`` is low; only the
+values at the accepting edge count.
 
 Requests take effect in acceptance order. Within one beat they take effect in
 port order, 0 first. Two requests of one beat to the same meter are merged into
@@ -264,7 +266,9 @@ Each window profile has its own window clock, made of a window number ``W``
 (16 bits, wrapping) and a phase ``F`` (0 to window - 1), both 0 after a core
 reset. At each tick the phase counts up, and when it reaches the window it
 returns to 0 and ``W`` counts up. A ring write to a profile restarts its phase
-at 0 and leaves ``W`` as it is. The elapsed eighths at a tick are
+at 0 and leaves ``W`` as it is. A profile write in the cycle in which the tick
+ends a window keeps the window number that the new tick starts, and its answer
+gives the new tick. The elapsed eighths at a tick are
 ``E = (8 * F) / window``, an integer from 0 to 7. The window clock runs only
 while the profile is in window mode.
 
@@ -343,14 +347,20 @@ Refresh is invisible at the ports. A token-bucket refill over two intervals
 equals the refill over their sum, and a window meter's state follows from its
 stamp and its profile's window clock alone. You can therefore predict every
 conform bit without modelling the refresh, taking ``d`` in the token-bucket
-rule as the true number of ticks since the meter's last update. Two cases are
-the exception. A stamp that the ring writes more than 32,600 ticks behind the
-present, or a window stamp that it writes ahead of the profile's window number,
-gives a free outcome, because the refresh can reach the word at any tick of its
-pass. The same holds after a ring write changes a token-bucket profile's rate
-or burst: the ticks between a meter's last update and the write are refilled
-at the old rate if a refresh reached the word in between, and at the new rate
-otherwise. A ring read can return a word that a refresh has rewritten, with a later
+rule as the true number of ticks since the meter's last update. Three cases are
+the exception, and in each the outcome is free:
+
+* A stamp that the ring writes more than 32,600 ticks behind the present, or a
+  window stamp that it writes ahead of the profile's window number, because
+  the refresh can reach the word at any tick of its pass.
+* A ring write that changes a token-bucket profile's rate or burst. The ticks
+  up to the last refresh of a meter's word before the write are refilled and
+  capped with the old profile, and the rest with the new one.
+* A ring write that changes a profile's mode. Whether a refresh rewrote a word
+  in the old mode decides its stamp and count, so the outcome stays free until
+  the profile's meter words are rewritten.
+
+A ring read can return a word that a refresh has rewritten, with a later
 stamp and the refill or window roll applied.
 
 Register ring
@@ -394,12 +404,14 @@ The node handles an incoming flit as follows:
   the node answers in place: the flit leaves as the matching response with hop
   count 0, data 0, and status "busy" when an earlier access is still in
   progress, or "core in reset" when the core is in reset or still clearing.
+  When both hold, the status is "busy".
 * When the incoming slot is empty and the node has a finished response, the
   response leaves in that slot.
 
 A response carries the request's space and index, hop count 0, and for a read
 the data read. A profile index above 15 is refused with status "bad address"
 (above 16 in release 1.1, where index 16 is the tick period).
+A refused access (bad address or bad value) is answered with data 0.
 A meter write response carries data 0. A profile write response carries in
 data[15:0] the tick at which the write took effect, and 0 above. The status
 field of an incoming request is ignored, and so are data bits [63:25] of a
@@ -410,8 +422,10 @@ passes flits.
 An access crosses to the core side and back by a four-phase handshake.
 
 A meter access stops the bank holding the meter from starting new groups,
-waits until its pipe and result history are empty (at most 16 cycles), and
-then reads or writes the word. The bank starts nothing else until a write is
+waits until its pipe and result history are empty, and then reads or writes
+the word. The held bank's responses pause for at most 14 cycles: up to 12 for
+the drain and the access, and one more for each refresh that falls just before
+or just after it. The bank starts nothing else until a write is
 in the memory. The access therefore falls between two groups of that bank. A
 request whose response left the block before the ring request entered the node
 sees the old word, and a request accepted after the ring response left the node
@@ -447,14 +461,18 @@ the domain's own clock.
      - Every meter word is written to 0 over 128 cycles. During the clear
        ``reqP_ready`` stays low and the ring answers "core in reset". In the
        first cycle after the clear ``reqP_ready`` rises, tick 0 starts, and the
-       ring accepts accesses.
+       ring accepts accesses. The first edge at which a request can be
+       accepted is the 131st rising edge of ``clk`` after ``rst_n`` rises
+       (counted from one edge later when the rise falls inside the
+       synchronizer's setup window).
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` goes low and the node neither takes nor passes
        flits. Flits in the node are lost. Within three ``clk`` edges the core
        side stops answering. It finishes an access already started, and the
        meters keep running.
    * - ``ring_rst_n`` released
-     - After two edges of ``ring_clk`` the node passes and takes flits again.
+     - Flits at the first two edges of ``ring_clk`` after the release are
+       lost. From the third edge on the node passes and takes flits.
 
 No port accepts a transfer while the logic behind it is in reset. A request
 offered in the first cycle in which ``reqP_ready`` is high is accepted and
@@ -476,12 +494,16 @@ When the ring side is reset while the core side performs an access, the core
 side finishes that access but never acknowledges it. A request that the ring
 raises after its reset is therefore always answered with its own result. A
 write taken by the node shortly before ``ring_rst_n`` falls may or may not be
-performed, and no response returns for it. It is never performed twice. The
-core side holds its answer (status and read data) unchanged through its own
-reset, so a read or write whose acknowledgement the ring side sees around the
-time ``rst_n`` falls completes with the core's answer or with "core in reset".
-In both cases the order is free, and you can read the word back to learn the
-outcome.
+performed, and no response returns for it. It is never performed twice. A
+profile write whose answer a ring reset lost may or may not have been
+performed, and no read gives the tick at which its window clock restarted.
+Write such a profile again.
+
+The core side holds its answer (status and read data) unchanged through its
+own reset, so a read or write whose acknowledgement the ring side sees around
+the time ``rst_n`` falls completes with the core's answer or with "core in
+reset". Whatever the answer, the core reset leaves every meter word and
+profile at 0, and the tick period at 64 (release 1.1 on).
 
 Tick period (release 1.1)
 -------------------------
@@ -504,8 +526,10 @@ as release 1.1 with the period left at 64.
        with "bad address".
    * - Read
      - Answered at once like a profile read, with status "ok". data[7:0] is
-       the period and data[31:16] the number of the first tick that had this
-       period (0 after a core reset). The other bits are 0.
+       the period last written and data[31:16] its first tick, even before
+       that tick has started. When the same period is written again,
+       data[31:16] gives the first tick of the latest write. After a core
+       reset they are 64 and 0. The other bits are 0.
    * - Write
      - data[7:0] is the new period. A value from 64 to 255 with data[63:8] all
        0 is taken, and the response carries in data[15:0] the number of the
@@ -564,7 +588,9 @@ when valid is high, so ``hdr_out_data`` holds the last valid word in between.
 During a core reset the valid stages are cleared, and headers in them are
 lost. Headers offered at the first three ``clk`` edges after ``rst_n`` rises
 may also be lost, because the synchronized reset releases two edges later.
-``hdr_out_data`` is undefined until the first valid header has passed. Assert
+``hdr_out_data`` is undefined after each core reset until the next valid header
+has passed, because its data stages have no reset and can take a header that
+the reset loses. Assert
 ``rst_n`` only together with the parser's reset.
 
 Scan

@@ -395,10 +395,12 @@ interface*, section Register ring.
 
 The node takes a request only when it is idle and the core is ready. Its
 core-ready level is ``core_running`` from the timebase, brought over by a
-two-flop synchronizer, gated by the ring-domain copy of the core reset, which
-asserts at once. ``core_running`` rises together with ``reqP_ready`` after the
-clear, so the node can answer "core in reset" for up to three ring cycles
-after ``reqP_ready`` rises.
+two-flop synchronizer, gated by the ring-domain copy of the core reset. That
+copy asserts asynchronously in its reset synchronizer and then passes two
+flops of ``ring_clk``, so the node can still take a request for up to three
+ring edges after ``rst_n`` falls, as the interface says. ``core_running``
+rises together with ``reqP_ready`` after the clear, so the node can answer
+"core in reset" for up to three ring cycles after ``reqP_ready`` rises.
 
 A taken access crosses to ``mtr_ring_access`` by a four-phase handshake:
 
@@ -427,8 +429,9 @@ or refresh. The bank waits until its pipe and history are empty, at most 10
 cycles after the last group started, reads or writes the word in one cycle,
 and reports ``ring_done`` in the next. The dispatch and the other banks go on,
 and the queue of the held bank fills and back-pressures in the usual way. The
-bank is stopped for at most 12 cycles, and the access falls between two of its
-groups.
+held bank's responses pause for at most 14 cycles at the ports: up to 12 for
+the drain and the access, and one more for each refresh that falls just before
+or just after it. The access falls between two of the bank's groups.
 
 The resets act on the handshake as follows:
 
@@ -439,10 +442,16 @@ The resets act on the handshake as follows:
   raises the acknowledge one cycle after them. A reset that strikes the edge
   of an answer therefore never shows an acknowledge beside the previous
   answer.
-* After a core reset the core side acknowledges a request level that is still
-  high without performing it or loading a new answer, until it has seen the
-  level low. The node sees the reset no later than that acknowledge and
-  answers "core in reset" itself.
+* After a core reset the core side acknowledges every request level that it
+  sees without performing it or loading a new answer, until the core runs
+  (``core_running``, after the clear) and it has seen the level low. The node
+  sees the reset no later than that acknowledge and answers "core in reset"
+  itself. A request level that becomes visible during the clear, from an
+  access that the node took in its last ring edges before it saw the reset,
+  is therefore answered and never performed.
+* A node that waits for the previous acknowledge to fall and has seen the
+  core reset never raises its request: it answers "core in reset" in the next
+  empty slot.
 * A ring reset masks the request level on the core side once the core side
   sees it, and the mask holds until the core side has seen the level low. The
   node drops its request at its first ring edge in reset, which can come after
@@ -538,8 +547,9 @@ that they contain.
        bounded by one core period. The release is resynchronized, so hold
        does not apply.
    * - From ``ring_rst_n``
-     - Maximum delay 5,000 ps, no hold check
-     - The same for ``ring_out_valid``, bounded by one ring period
+     - Maximum delay 4,444 ps, no hold check
+     - The same for ``ring_out_valid``, bounded by the period at which the
+       ring clock is timed
    * - Ring-side access registers to ``clk``
      - Maximum delay 1,111 ps, no hold check
      - The request level is synchronized and the flit is held from the same
@@ -550,7 +560,7 @@ that they contain.
      - Maximum delay 1,111 ps, no hold check
      - The same, in the other direction
    * - ``clk`` to the scan inputs of the ring-node flops
-     - Maximum delay 5,000 ps, no hold check
+     - Maximum delay 4,444 ps, no hold check
      - The path from the lockup latch into the ring segment carries nothing
        with ``scan_en`` low and is bounded as a crossing. Shift mode times it.
    * - ``ring_clk`` to ``scan_out``
@@ -1114,7 +1124,7 @@ turnaround stays at one cycle and the latency at 11 cycles.
 The bound of the section *Time to B2* holds at 1.0 GHz as well. It counts core
 cycles, and only the ring accesses depend on the clocks: a ring cycle is five
 core cycles instead of 4.5, so a new access reaches a bank at least 24 cycles
-after the previous one ended, and still no more than 24 of any 64 cycles are
+after the previous one ended, and still no more than 28 of any 64 cycles are
 lost.
 
 Tick period at 1.0 GHz
@@ -1198,9 +1208,10 @@ inside, before OCV, is the period less the outside share and the uncertainty.
      - Pin to stage 1, stage 2 to pin, within the 4 um columns
    * - Ring in, ring out
      - 2.0 ns
+     - 2.29 ns
      - 2.85 ns
-     - 2.85 ns
-     - Pin to ring register, of a 5.0 ns period
+     - Pin to ring register, of the period at which ``ring_clk`` is timed:
+       4,444 ps at 900 MHz, 5,000 ps at 1.0 GHz
 
 The outside shares are wire and the neighbours' logic, so they stay the same
 in nanoseconds at 1.0 GHz and the inside shares shrink. The header budget is
@@ -1342,18 +1353,20 @@ follows.
        before and one from the tick inside it) in the slowest bank of the beat
        ahead and in the group's own bank, each with a bubble
      - 8
-   * - Ring meter accesses. Each stops a bank for at most 12 cycles. A new
-       access reaches a bank at least 22 cycles after the previous one ended,
-       because the acknowledge must rise and fall across the ring clock (two
-       ring cycles each way) and the request must fall and rise across the
-       core clock (two core cycles each way). So at most 24 of any 64 cycles
-       are lost.
-     - 24
+   * - Ring meter accesses. Each pauses the bank's responses for at most
+       14 cycles, the refreshes next to it included (counted again in the row
+       above, which only overstates the sum). A new access reaches a bank at
+       least 22 cycles after the previous one ended, because the acknowledge
+       must rise and fall across the ring clock (two ring cycles each way, at
+       4.5 core cycles or more each) and the request must fall and rise across
+       the core clock (two core cycles each way). So at most 28 of any 64
+       cycles are lost.
+     - 28
    * - Total
-     - 55
+     - 59
 
 A profile write does not add to this, because it waits until every accepted
-group has left the pipe. The bound holds with 9 cycles to spare, and the same
+group has left the pipe. The bound holds with 5 cycles to spare, and the same
 bound keeps the stamp gap that L1 sees within two ticks.
 
 IR drop
