@@ -1069,8 +1069,10 @@ set keeps the 900 MHz grade's value.
      - hold repair spends setup slack down to zero on registers that have a
        long and a short branch, the loop's history registers among them
    * - Global routing
-     - setup repaired toward 30 ps
-     - keeps the loop near 50 ps into detailed routing
+     - setup repaired toward 30 ps, and toward 30 ps again after hold repair
+     - keeps the loop near 50 ps into detailed routing; hold repair there had
+       taken setup to 0.5 ps, with hold cells on the header's input enable
+       after the multiplexer that also carries the header data
    * - Global routing
      - design repair sees ``scan_en`` without its case analysis
      - case analysis holds ``scan_en`` in both modes, so the timer carries no
@@ -1102,24 +1104,33 @@ count, the credit check and the queue write enables.
      - Credit path (ps)
      - SLVT
    * - Placement
-     - +67.9
-     - +76.3
-     - +93.1
-     - 11.6%
+     - +65.6
+     - +65.6
+     - +83.7
+     - 10.3%
    * - Routed, before recovery
-     - +32.2
-     - +57.1
-     - +86.0
-     - 9.3%
+     - +22.2
+     - +49.4
+     - +71.3
+     - 11.4%
    * - Final, after recovery
-     - +15.1
-     - +57.1
-     - +86.0
-     - 6.3%
+     - +3.6
+     - +49.4
+     - +71.3
+     - 7.9%
 
-The run records *1.0 GHz grade: the placement gate* and *1.0 GHz grade: the
-first routed pass* give the paths. No RTL change was needed, so the credit
-turnaround stays at one cycle and the latency at 11 cycles.
+The figures are the gate's, on extracted wires, for the RTL with the mended
+ring access (run record *The ring access across a short core reset*). The
+gate times SS alone, and the input delays count from the register whose clock
+arrival lies nearest the mean of the corners that the session holds. At SS
+alone that register arrives 8 ps later than the one that sign-off picks over
+its three corners, so the gate reads the header input paths, the final worst,
+about 10 ps worse than sign-off, which reads +13.6 ps on the final layout. The
+flow's sessions hold SS and FF and read +15.1 ps. The run
+records *1.0 GHz grade: the placement gate* and *1.0 GHz grade: the first
+routed pass* give the paths and the earlier figures. No RTL change was needed
+for timing, so the credit turnaround stays at one cycle and the latency at 11
+cycles.
 
 The bound of the section *Time to B2* holds at 1.0 GHz as well. It counts core
 cycles, and only the ring accesses depend on the clocks: a ring cycle is five

@@ -29,6 +29,15 @@ set layout_settings(cts_setup_margin) 50
 set layout_settings(cts_setup_after_hold) 40
 set layout_settings(route_setup_margin) 30
 
+# Setup margin after hold repair on the global routes
+# Hold repair on the global routes spends setup slack too: on the RTL with the mended ring access it took setup
+# from 43.0 to 0.5 ps with 908 hold cells, three of them on the header's input enable after the multiplexer
+# that also carries hdr_in_data, whose hold at FF needs them, and the routed gate read -4.4 ps. A setup
+# repair toward 30 ps after the hold repair, as after the tree, gave +22.2 ps, the update loop 49.4 ps and the
+# credit path 71.3 ps on the routed gate (20 ps gave +22.9, 38.7 and 64.5; hold repair bounded by a setup
+# margin of 20 ps gave +24.2 ps at the route stage, against 34.3 with this one).
+set layout_settings(route_setup_after_hold) 30
+
 # Scan-enable tree
 # scan_en is held by case analysis in both modes, so the timer carries no slew down its tree, and design
 # repair on the global routes left a long branch of the tree on a BUFx2 (358 ps of slew at SS against a limit

@@ -33,6 +33,9 @@ if {[setting repair_scan_enable_tree 0]} {
 }
 repair_timing -setup {*}[setup_margin_args route_setup_margin]
 repair_hold 10
+if {[setup_margin_args route_setup_after_hold] ne ""} {
+  repair_timing -setup {*}[setup_margin_args route_setup_after_hold]
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
