@@ -397,7 +397,7 @@ signoff: handoff eco-handoff $(ECO_SYNTH_NETLIST) $(ECO_TB) mtr_1ghz-handoff
 	$(MAKE) mtr_1ghz-checks mtr_1ghz-check-floorplan-final CHECK_NETLIST=$(GRADE_BUILD)/layout/6_final.v \
 	  VT_TARGETS=1 || status=$$?; \
 	$(MAKE) equiv eco-equiv-layout mtr_1ghz-equiv || status=$$?; \
-	python3 scripts/signoff_levels.py --flags "$(SIGNOFF_FLAGS)" $(SIGNOFF_LEVELS) || status=$$?; \
+	python3 scripts/signoff_levels.py --flags="$(SIGNOFF_FLAGS)" $(SIGNOFF_LEVELS) || status=$$?; \
 	exit $${status:-0}
 
 SIGNOFF_JOBS ?= 8

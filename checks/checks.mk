@@ -19,7 +19,7 @@ CHECK_MODELS := $(SRAM_MODEL) $(wildcard checks/models/*.v)
 .PHONY: check-window-wrap check-clock-gates
 .PHONY: check-cases case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy
 .PHONY: case-window-wrap-bit13 case-clock-gate-open
-.PHONY: case-header-extra-flop case-header-bypass case-vt-all-slvt
+.PHONY: case-header-extra-flop case-header-bypass case-header-foreign case-vt-all-slvt
 .PHONY: workload-seeds write-lanes
 
 checks: check-scan-shift check-four-state check-reset-views check-header-stages check-vt-mix check-window-wrap \
@@ -95,7 +95,7 @@ check-vt-mix: $(CHECK_NETLIST)
 # Planted faults
 # Each case writes a bad input from a good one and passes only when its check fails on the planted fault.
 check-cases: case-scan-si-moved case-scan-se-low case-four-state-reset-removed case-reset-views-raw-copy \
-  case-header-extra-flop case-header-bypass case-vt-all-slvt case-window-wrap-bit13 case-clock-gate-open
+  case-header-extra-flop case-header-bypass case-header-foreign case-vt-all-slvt case-window-wrap-bit13 case-clock-gate-open
 
 # $(call expect_failure,NAME,COMMAND,LOG,PATTERN)
 define expect_failure
@@ -158,6 +158,12 @@ case-header-extra-flop: $(CHECK_NETLIST)
 	mkdir -p $(CASES_BUILD)
 	python3 tests/cases/header_break.py extra_flop $(CHECK_NETLIST) $(BAD).v
 	$(call expect_failure,$@,$(call header_stages,$(BAD).v,$(BAD).log),$(BAD).log,hdr_out_data\[5\] through 3 flops)
+
+case-header-foreign: BAD = $(CASES_BUILD)/header_foreign
+case-header-foreign: $(CHECK_NETLIST)
+	mkdir -p $(CASES_BUILD)
+	python3 tests/cases/header_break.py foreign $(CHECK_NETLIST) $(BAD).v
+	$(call expect_failure,$@,$(call header_stages,$(BAD).v,$(BAD).log),$(BAD).log,takes pin B from logic g_bank)
 
 case-header-bypass: BAD = $(CASES_BUILD)/header_bypass
 case-header-bypass: $(CHECK_NETLIST)

@@ -171,6 +171,9 @@ def main():
             kind, root = tracer.root(netlist.net(name, pin))
             if kind == "constant" or kind == "flop" and root in reset_flops:
                 continue
+            # A gate that is itself on the header path has its own inputs checked here too
+            if kind == "logic" and root in tracer.cells:
+                continue
             if kind == "port" and root == "hdr_in_valid" or kind == "flop" and root in valid_flops:
                 continue
             if not on_valid_path:

@@ -8,7 +8,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one header bit broken")
-    parser.add_argument("mode", choices=["extra_flop", "bypass"])
+    parser.add_argument("mode", choices=["extra_flop", "bypass", "foreign"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--bit", type=int, default=5)
@@ -27,6 +27,15 @@ def main():
                             " INVx1_ASAP7_75t_R header_extra_inverter (.A(header_extra_qn),\n"
                             "    .Y(header_extra_q));\nendmodule")
         declarations = " wire header_extra_q;\n wire header_extra_qn;\n"
+    elif arguments.mode == "foreign":
+        # Give one two-level gate of the header a side input from a gate of bank 0
+        gate = re.search(r"\n\s*AO21x\w+\s+\\u_header\.\S+\s*\([^;]*?\.B\(([^()]*)\)[^;]*;", text)
+        other = re.search(r"\n\s*AO221x\w+\s+\\g_bank\[0\]\.u_bank\.\S+\s*\([^;]*?\.Y\(([^()]*)\)[^;]*;", text)
+        if gate is None or other is None:
+            sys.exit("no AO21 gate in the header or no AO221 gate in bank 0")
+        statement = gate.group(0).replace(f".B({gate.group(1)})", f".B({other.group(1)})")
+        text = text[:gate.start()] + statement + text[gate.end():]
+        declarations = ""
     else:
         # Feed the driver of the output bit straight from the input pin
         port = re.escape(f"hdr_out_data[{arguments.bit}]")
@@ -48,8 +57,10 @@ def main():
     text = text[:first_wire] + declarations + text[first_wire:]
     with open(arguments.output, "w") as output:
         output.write(text)
-    print(f"header_break: wrote {arguments.output} with hdr_out_data[{arguments.bit}] given "
-          f"{'a third flop' if arguments.mode == 'extra_flop' else 'a path around both stages'}")
+    what = {"extra_flop": f"hdr_out_data[{arguments.bit}] given a third flop",
+            "bypass": f"hdr_out_data[{arguments.bit}] given a path around both stages",
+            "foreign": "a header gate given a side input from bank 0"}[arguments.mode]
+    print(f"header_break: wrote {arguments.output} with {what}")
 
 
 if __name__ == "__main__":
