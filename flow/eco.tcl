@@ -286,6 +286,50 @@ foreach flop $new_flops {
   lappend touched [pin_net $neighbour CLK]
 }
 
+# Give a leaf that took more than a few new flops a twin buffer for them
+# On the RTL with the mended ring access 30 of the 32 flops joined one leaf, which then drove 56 loads and
+# missed sign-off's clock slew limit at TT (60.3 ps against 60). The twin is the leaf's own buffer cell,
+# driven from the same net as the leaf, at the new flops' centre, so the released leaf keeps its load and the
+# new flops arrive as its flops do.
+set leaf_limit 8
+array set new_on_leaf {}
+foreach flop $new_flops {
+  lappend new_on_leaf([[[$flop findITerm CLK] getNet] getName]) $flop
+}
+foreach leaf_name [lsort [array names new_on_leaf]] {
+  set flops $new_on_leaf($leaf_name)
+  if {[llength $flops] <= $leaf_limit} {
+    continue
+  }
+  set leaf_net [$block findNet $leaf_name]
+  set driver [$leaf_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "ECO: clock net $leaf_name has no driver"
+  }
+  set leaf_buffer [$driver getInst]
+  set master [$leaf_buffer getMaster]
+  set input_net [[$leaf_buffer findITerm A] getNet]
+  set twin [odb::dbInst_create $block $master ${leaf_name}_tick_period]
+  set twin_net [odb::dbNet_create $block ${leaf_name}_tick_period]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $twin_net
+    lassign [$flop getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $twin setLocation [expr {round($sum_x / [llength $flops])}] [expr {round($sum_y / [llength $flops])}]
+  $twin setPlacementStatus PLACED
+  set is_new([$twin getName]) 1
+  lappend new_insts $twin
+  lappend touched $input_net $twin_net
+  puts "ECO: [llength $flops] new flops on a twin of [$leaf_buffer getName] ([$master getName]), off $leaf_name"
+}
+
 # Give the new flops a scan-enable buffer of their own
 # The scan-enable leaves are sized for the flops they drive, and 32 more loads took a leaf past its slew
 # limit. The buffer is driven from the leaf of the timebase flop nearest the new flops.
