@@ -521,8 +521,10 @@ further RTL review took place.
        takes the released values where a grade sets none.
      - ``make mtr_1ghz-check-floorplan-final``: signal and supply pins equal
        to release 1.0's LEF, fails on a shifted pin
-       (``make mtr_1ghz-case-floorplan-pin-shifted``); release 1.0's
-       ``6_final.def`` hash; sign-off ``ir`` at ``mtr_1ghz``
+       (``make mtr_1ghz-case-floorplan-pin-shifted``); the 900 MHz grade's
+       ``6_final.def`` hashes the same before and after a change of the
+       shared scripts that only the grade reads; sign-off ``ir`` at
+       ``mtr_1ghz``
    * - S2
      - serious
      - A gate "short by at most 5% of the period at placement, every flavour
@@ -555,8 +557,8 @@ further RTL review took place.
      - The integration notes make a write of 71 part of the bring-up after
        every core ready and before traffic is released, on any part whose
        core clock is 1.0 GHz, and keep 64 at 900 MHz.
-     - *Hemipode-MTR integration notes*, section *Release 1.2: the 1.0 GHz
-       grade*; ``+test=workload``, which writes 71 mid-traffic
+     - *Hemipode-MTR integration notes*, section *Bring-up at 1.0 GHz*;
+       ``+test=workload``, which writes 71 mid-traffic
 
 The testbench is locked for this release, so the grade runs the patched
 testbench of release 1.1 at its own clock. One run fails there, and a trace

@@ -931,9 +931,10 @@ Release 1.1: tick period
 
 Release 1.1 adds the ``tick_period`` register of *Hemipode-MTR interface*,
 section *Tick period (release 1.1)*, as a functional ECO on the released
-routed database. Release 1.0 stays buildable as it is: the ECO changes none
-of its RTL, testbench, constraints or flow, and make still rebuilds its
-database. The RTL and testbench changes are patches in ``eco/tick_period``
+routed database. The ECO changes none of the RTL, testbench, constraints or
+flow of the level below it, whose database make builds first. In release 1.1
+that was release 1.0's database, and in release 1.2 it is the database of
+``mtr`` with the mended ring access. The RTL and testbench changes are patches in ``eco/tick_period``
 that make applies to a copy, and the level signs off as ``mtr_tick`` with the
 same limits.
 
@@ -986,9 +987,12 @@ recovery and works as follows:
    register, because the released next state often arrives late, and the
    rest of the patch at the mean of the cells it meets. The placer then
    legalizes the new cells on the nearest free sites.
-#. It hangs each new flop on the clock leaf and scan-enable net of the
-   nearest timebase flop, never behind a bank's clock gate, and stitches the
-   32 flops into the chain of the nearest timebase flop, after it.
+#. It hangs each new flop on the clock leaf of the nearest timebase flop,
+   never behind a bank's clock gate. A leaf that takes more than eight new
+   flops gets a twin for them, the leaf's own buffer cell driven from the
+   leaf's input net, so that the released leaf keeps its load and slew. The
+   new flops get a scan-enable buffer of their own, and the stage stitches
+   the 32 flops into the chain of the nearest timebase flop, after it.
 #. It routes the changed nets and repairs setup and hold on extracted wires.
    Only new cells are sized or buffered. Released cells in the fan-in of the
    patched registers, and within three gates after a released net that the
@@ -1012,8 +1016,12 @@ runs at 1.0 GHz. Its RTL is release 1.1's, the RTL of release 1.0 with the
 tick-period patch applied to a copy, and it is synthesized whole for the new
 period and laid out again in release 1.0's outline. The pin places, SRAM
 places and orientations, header columns and M9 straps are those of release
-1.0, so the chip can take either grade in the same slot. The 900 MHz grade and
-the tick-period ECO keep their layouts, and make rebuilds them unchanged.
+1.0, so the chip can take either grade in the same slot. A setting that only
+the grade reads leaves the 900 MHz grade's layout and the tick-period ECO as
+they are. Release 1.2 also mends the ring access across a short core reset
+(section Register ring) at all three levels, so each of them has a new layout
+in the same outline, pins and supply straps; releases 1.0 and 1.1 keep their
+layouts at their own commits.
 
 Constraints
 ~~~~~~~~~~~

@@ -37,3 +37,11 @@ grade-picture: runs/010-grade-units.png
 
 # The bench reads the patched copy
 bench: $(RTL) $(TB)
+
+# Picture of the final placement by unit on the RTL with the mended ring access, for run 011
+# Generated into runs/ and committed with this rule as its generator.
+runs/011-grade-units.png: $(FINAL_DEF) flow/unit_picture.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/unit_picture.py -rd def=$(FINAL_DEF) -rd out=$@ -rd width=440
+
+.PHONY: grade-picture-011
+grade-picture-011: runs/011-grade-units.png
