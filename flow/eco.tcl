@@ -290,7 +290,8 @@ foreach flop $new_flops {
 # On the RTL with the mended ring access 30 of the 32 flops joined one leaf, which then drove 56 loads and
 # missed sign-off's clock slew limit at TT (60.3 ps against 60). The twin is the leaf's own buffer cell,
 # driven from the same net as the leaf, at the new flops' centre, so the released leaf keeps its load and the
-# new flops arrive as its flops do.
+# new flops arrive as its flops do. The twin and its net take the names of the leaf's buffer and net with a
+# suffix, so that no cell and net share a name in the netlist.
 set leaf_limit 8
 array set new_on_leaf {}
 foreach flop $new_flops {
@@ -309,7 +310,7 @@ foreach leaf_name [lsort [array names new_on_leaf]] {
   set leaf_buffer [$driver getInst]
   set master [$leaf_buffer getMaster]
   set input_net [[$leaf_buffer findITerm A] getNet]
-  set twin [odb::dbInst_create $block $master ${leaf_name}_tick_period]
+  set twin [odb::dbInst_create $block $master [$leaf_buffer getName]_tick_period]
   set twin_net [odb::dbNet_create $block ${leaf_name}_tick_period]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect $input_net
