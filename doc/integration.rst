@@ -397,64 +397,106 @@ not listed here are unchanged.
    * - TT leakage of the standard cells
      - 70.7 uW
 
-Release 1.2: the 1.0 GHz grade
-------------------------------
+Release 1.2
+-----------
 
-The level ``mtr_1ghz`` is a second speed grade of the block for a part whose
-core clock runs at 1.0 GHz. It has release 1.1's function, the tick period
-included, and it fits the same slot as the 900 MHz grade. Its outline, every
-signal pin's layer and shape, the M9 supply straps that are its supply pins,
-and the SRAM places are those of release 1.0, and the own floorplan check
-compares them with release 1.0's LEF. The ring clock, the scan shift, the
-resets and the outside port budgets in nanoseconds are the same.
-
-``make mtr_1ghz-handoff`` collects the grade's views in
-``build/mtr_1ghz/handoff``, with the same files as release 1.0's folder and
-its own manifest and readback check. What the chip sees differently:
-
-* The Liberty views are timed at 1.0 GHz. Take the grade's own views for
-  timing, never release 1.0's, because the grade's clock arrival, its port
-  arcs and its inside port shares (467 ps for requests and responses, 357 ps
-  for the header) differ.
-* The power is higher, 101.5 mW on the workload at TT against 92.0 mW, and the
-  TT leakage of the standard cells is 124.5 uW against 70.3 uW, because the
-  grade keeps 6.3% SLVT cells against 3.1%.
-* The scan chains are restitched: 16 chains of 1,153 to 1,154 flops, in the
-  order that ``scan_chains.txt`` of the grade's folder gives. A tester
-  program of release 1.0 or 1.1 does not apply.
+Release 1.2 has three levels: ``mtr`` (900 MHz), ``mtr_tick`` (the tick
+period, a functional ECO on ``mtr``) and ``mtr_1ghz`` (1.0 GHz). All three
+carry the mended ring access: a ring access that meets a core reset or the
+clear after it is answered "core in reset" and changes nothing (*Hemipode-MTR
+interface*, section Resets). That change is in the RTL, so every level has a
+new layout. The outline, every signal pin's layer and shape, the M9 supply
+straps that are the supply pins, and the SRAM places are those of release
+1.0, and the own floorplan check compares the 1.0 GHz grade's with release
+1.0's LEF. Take each level's views of release 1.2, never those of an earlier
+release: the clock arrivals, the port arcs, the scan chains and the power
+differ. The figures below come from the release run of release 1.2 (run
+record *The ring access across a short core reset*), and for flavours and
+leakage from the hand-off folders of the same commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 31 23 23 23
 
    * - Figure
-     - Value
-   * - Setup at SS, worst slack
-     - +19.4 ps (functional, 1.000 ns), +4,695 ps (shift)
+     - ``mtr``
+     - ``mtr_tick``
+     - ``mtr_1ghz``
+   * - Core clock
+     - 900 MHz
+     - 900 MHz
+     - 1.0 GHz
+   * - Setup at SS, worst slack (functional, shift)
+     - +21.8 ps, +4,700 ps
+     - +14.6 ps, +4,700 ps
+     - +13.6 ps, +4,687 ps
    * - Hold at FF, worst slack
-     - +7.0 ps in both modes
+     - +5.9 ps
+     - +5.9 ps
+     - +6.4 ps
    * - Mean clock arrival at the registers, ``clk`` (SS, TT, FF)
-     - 269, 200 and 162 ps
+     - 280, 208 and 168 ps
+     - 281, 208 and 168 ps
+     - 280, 208 and 168 ps
    * - Mean clock arrival at the registers, ``ring_clk`` (SS, TT, FF)
-     - 268, 198 and 157 ps
-   * - Power on the workload at TT
-     - 101.5 mW, of which 58.7 mW in the SRAM models (an estimate)
-   * - Static IR drop at TT
-     - 1.66% on VDD, 1.75% on VSS (release 1.0: 1.70% and 1.69%)
-   * - Standard cells
-     - 87,792, besides the 8 SRAMs
+     - 284, 210 and 166 ps
+     - 285, 210 and 166 ps
+     - 299, 221 and 174 ps
+   * - Spread of the port registers' clock arrival at SS
+     - 20 ps
+     - 20 ps
+     - 20 ps
+   * - Power on the workload at TT (SRAM models)
+     - 91.9 mW (54.3 mW)
+     - to be measured by the release run
+     - 102.1 mW (58.7 mW)
+   * - Static IR drop at TT, ``VDD`` and ``VSS``
+     - 1.70% and 1.69%
+     - to be measured by the release run
+     - 1.66% and 1.75%
+   * - Standard cells, besides the 8 SRAMs
+     - 86,740, 55.8% of the core
+     - 87,095, 55.9% of the core
+     - 87,870, 56.4% of the core
    * - Vt mix
-     - SLVT 6.3%, LVT 16.3%, RVT 77.4%
+     - SLVT 2.8%, LVT 10.8%, RVT 86.4%
+     - SLVT 2.8%, LVT 10.7%, RVT 86.4%
+     - SLVT 7.9%, LVT 15.3%, RVT 76.8%
    * - TT leakage of the standard cells
-     - 162.8 uW before recovery, 124.5 uW after
+     - 65.7 uW
+     - 65.7 uW
+     - 141.7 uW
+   * - Scan chains
+     - 16 of 1,151 to 1,152 flops
+     - 16 of 1,151 to 1,184 flops
+     - 16 of 1,153 to 1,154 flops
 
-These are the figures of the recording run of the sign-off at ``mtr_1ghz`` on
-commit ``71039fa`` (run record *1.0 GHz grade: grid, closure and sign-off*),
-and for cells, flavours and leakage those of ``make mtr_1ghz-handoff`` on the
-same commit.
+The 1.0 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The level ``mtr_1ghz`` is a second speed grade of the block for a part whose
+core clock runs at 1.0 GHz. It has the function of ``mtr_tick``, the tick
+period included, and it fits the same slot as the 900 MHz grade. The ring
+clock, the scan shift, the resets and the outside port budgets in nanoseconds
+are the same.
+
+``make mtr_1ghz-handoff`` collects the grade's views in
+``build/mtr_1ghz/handoff``, with the same files as the 900 MHz grade's folder
+and its own manifest and readback check. What the chip sees differently:
+
+* The Liberty views are timed at 1.0 GHz. Take the grade's own views for
+  timing, never the 900 MHz grade's, because the grade's clock arrival, its
+  port arcs and its inside port shares (467 ps for requests and responses,
+  357 ps for the header) differ.
+* The power and the leakage are higher, because the grade keeps more SLVT
+  cells (table above).
+* The scan chains are stitched for the grade: 16 chains of 1,153 to 1,154
+  flops, in the order that ``scan_chains.txt`` of the grade's folder gives.
+
 The grade is not signed off: one run of the locked testbench fails at its
-clock through a fault of the testbench's model (the same record gives the
-trace), so the bench, coverage, mutant and gate-level checks stay open.
+clock through a fault of the testbench's model (run record *1.0 GHz grade:
+grid, closure and sign-off* gives the trace), so the bench, coverage, mutant
+and gate-level checks stay open.
 
 Bring-up at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~

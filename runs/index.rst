@@ -259,3 +259,33 @@ column.
      - 0
      - 13,486 (``mtr_tick``, sign-off)
      - `1.0 GHz grade: grid, closure and sign-off <010-grade-signoff.rst>`__
+   * - Ring access mended, all three levels laid out again; 1.0 GHz grade with release 1.2's earlier settings
+     - ``9594d76``
+     - GDS, recovered (``mtr``, ``mtr_tick``, ``mtr_1ghz``)
+     - ``mtr`` +15.0 (flow); ``mtr_tick`` +3.7 (flow); ``mtr_1ghz`` -4.4 (gate, routed, before recovery)
+     - 0
+     - +8.0 (flow)
+     - 0; 32 tracks at ``mtr_1ghz``
+     - 0
+     - -
+     - `The ring access across a short core reset <011-ring-access-reset.rst>`__
+   * - 1.0 GHz grade, setup repair toward 30 ps again after hold repair on the global routes
+     - ``0960117``
+     - GDS, recovered, sign-off slack and electrical
+     - +13.6 (sign-off; gate +22.2 routed, +3.6 final)
+     - 0
+     - +6.4 (sign-off)
+     - 32 tracks
+     - 0
+     - -
+     - `The ring access across a short core reset <011-ring-access-reset.rst>`__
+   * - First release run of release 1.2, three levels overlapped
+     - ``5f104d7``
+     - whole flow, own checks, equivalence, sign-off with ``--release`` (``mtr`` SIGNOFF PASS, 30 passed; ``mtr_tick`` FAIL on clock slew; ``mtr_1ghz`` FAIL on the listed bench miss only)
+     - +21.8 (``mtr``), +14.7 (``mtr_tick``), +13.6 (``mtr_1ghz``), sign-off
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 13,505 (``mtr``, sign-off)
+     - `The ring access across a short core reset <011-ring-access-reset.rst>`__

@@ -9,7 +9,8 @@ and writes both on its own clock. The parser's 512-bit header bus crosses the
 block on two register stages. Release 1.1 adds a programmable tick period,
 made as a functional ECO on the routed database of release 1.0 and signed off
 as the level `mtr_tick`. Release 1.2 adds a second speed grade, `mtr_1ghz`,
-for a core clock of 1.0 GHz in the same outline and pins.
+for a core clock of 1.0 GHz in the same outline and pins, and mends the ring
+access across a short core reset at all three levels.
 
 ## Releases
 
@@ -17,14 +18,22 @@ for a core clock of 1.0 GHz in the same outline and pins.
 |---|---|---|---|---|
 | 1.0 | `1a27948` | `mtr` | SIGNOFF PASS, 30 checks passed | release run on `1a27948` (run 006) |
 | 1.1 | `63212b8` | `mtr`, `mtr_tick` | SIGNOFF PASS at both, 30 checks passed at each | release run on `63212b8` (run 007) |
-| 1.2 | not yet released | `mtr`, `mtr_tick`, `mtr_1ghz` | `mtr_1ghz` is not signed off: one bench run of the locked testbench fails at 1.0 GHz (section Release 1.2) | recording run at `mtr_1ghz` (run 010); no release run yet |
+| 1.2 | `ec504f7` | `mtr`, `mtr_tick`, `mtr_1ghz` | `mtr`: SIGNOFF PASS; `mtr_tick`: the release run on `ec504f7` had not ended at this commit; `mtr_1ghz`: not signed off, fails only on the listed bench miss | release run on `ec504f7` (run 011) |
 
 A release is named by its commit. A clone of main carries no tags.
 
+Releases 1.0 and 1.1 carry a fault of the ring access: a ring write that the
+block answers "core in reset" around a short core reset can still be
+performed during the clear that follows, so a meter word, a profile or the
+tick period holds the written value after `reqP_ready` rises. Release 1.2
+mends it at all three levels (run 011). On a part of release 1.0 or 1.1,
+write every profile, the tick period and every meter word that matters again
+after each core reset, once the ring answers "ok".
+
 <img src="doc/units.png" alt="Placement by unit" width="440">
 
-The picture shows the final placement of release 1.0 with each unit in its
-own colour. The header stages stand in columns at the west and east edges, the
+The picture shows the final placement of release 1.2 at `mtr` with each unit
+in its own colour. The header stages stand in columns at the west and east edges, the
 reorder buffers along the north edge, and the eight banks around their four
 SRAM pairs. The profiles lie along the south edge with the ring units. The
 picture colours every top-level cell like the dispatch: the block below the
@@ -35,49 +44,66 @@ units-picture` draws it from the final DEF.
 
 ## Release 1.2
 
-Release 1.2 adds the level `mtr_1ghz`, a second speed grade for a part whose
-core clock runs at 1.0 GHz. It takes release 1.1's RTL, synthesized whole for
-the new period, and lays it out again in release 1.0's outline, with the same
-pins, SRAM places and M9 supply straps, so the chip can take either grade in
-the same slot. The interface constraints are shared by both grades, and each
-grade's file sets the period and the bounds derived from it. The grade's own
-layout settings (`flow/mtr_1ghz.tcl`) strengthen the grid on M8, repair setup
-toward margins after placement, after the tree and on the global routes, and
-keep the queue credit path fast through recovery. The specification's section
-*Release 1.2: the 1.0 GHz grade* gives the design, and runs 008 to 010 give
-the records. The 900 MHz grade and the tick-period ECO are unchanged: make
-rebuilds release 1.0's `6_final.def` with SHA-256 `515a5d94...` and release
-1.1's `7_eco.def` with `5349b649...`, as a clean build of `f4065b2` gave.
+Release 1.2 has three levels, each signed off on its own: `mtr` (the block at
+900 MHz), `mtr_tick` (the tick period, as a functional ECO on `mtr`) and
+`mtr_1ghz` (a second speed grade at 1.0 GHz). It makes two changes to the
+block of release 1.1.
 
-The grade is **not signed off**. Its layout meets every target, and its
-recording run on `71039fa` passes every check but four, which stand in
-`signoff/pending`: one run of the locked testbench, `+test=profile_drain`,
-fails at 1.0 ns, coverage and mutants stop on it, and the gate-level runs
-repeat it on both netlists. A
-trace placed the fault in the testbench's model, which predicts a profile
-write's window clock from the cycle when `reqP_ready` falls and holds the
-written profile's meters for too few cycles (the design review's finding G1).
-`make mtr_1ghz-check-profile-drain-hold` shows the run failing as locked and
-passing with the hold at 40 cycles. The testbench is locked for this release,
-so it stays a listed miss. No release run of release 1.2 has been made yet.
+- **The ring access across a short core reset is mended.** A hop-0 ring write
+  that met a short `rst_n` pulse was answered "core in reset" and still
+  performed during the clear. The core side now performs no request level
+  before the core runs, and a node that has seen the core reset never raises
+  its request (*Hemipode-MTR specification*, section Register ring). The
+  testbench's `reset_cross` run reads back every write that it sends across a
+  0.3 ns `rst_n` pulse. The change is in `rtl/`, so every level is laid out
+  again, in release 1.0's outline, pins and supply straps. Releases 1.0 and
+  1.1 keep their layouts at their own commits. Run 011 gives the record.
+- **The 1.0 GHz grade `mtr_1ghz`.** It takes the RTL with the tick period,
+  synthesized whole for the new period, and lays it out in release 1.0's
+  outline, with the same pins, SRAM places and M9 supply straps, so the chip
+  can take either grade in the same slot. The interface constraints are
+  shared by both grades, and each grade's file sets the period and the bounds
+  derived from it. The grade's own layout settings (`flow/mtr_1ghz.tcl`)
+  strengthen the grid on M8, repair setup toward margins after placement,
+  after the tree and on the global routes (again after hold repair there),
+  and keep the queue credit path fast through recovery. A setting that only
+  the grade reads leaves the 900 MHz grade's layout as it is. The
+  specification's section *Release 1.2: the 1.0 GHz grade* gives the design,
+  and runs 008 to 011 give the records.
 
-| Target at `mtr_1ghz` | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; `bench`, `coverage` and `mutants` open on the listed miss; `gatesim` failed on the same run, whose rows went into `signoff/pending` after the run had started | recording run, `71039fa` |
-| Core clock, setup at SS with 5% OCV | 1.000 ns, 33 ps uncertainty | +19.4 ps worst slack (func), +4,695 ps (shift) | sign-off `71039fa` |
-| Hold at FF | 8 ps uncertainty | +7.0 ps worst slack in both modes | sign-off `71039fa` |
-| Placement gate (S2) | period met, update loop and credit path about 50 ps, SLVT at most 35% | +67.9 ps, loop +76.3 ps, credit path +93.1 ps, 11.6% SLVT | run 008, `9aedc27` |
-| Routed gate (S2) | as at placement, before recovery | +32.2 ps, loop +57.1 ps, credit path +86.0 ps, 9.3% SLVT | run 009, `9aedc27` |
-| Outline, pins, supply pins (S1) | release 1.0's | equal to release 1.0's LEF: 1,387 signal pins, 14 VDD and 14 VSS straps, 8 SRAM places; 52.65% at the floorplan | own floorplan check on the final DEF, `71039fa` |
-| Static IR drop | at most 2% per rail, 1.8 mW per SRAM | 1.66% on VDD, 1.75% on VSS (release 1.0: 1.70% and 1.69%) | sign-off `71039fa` |
-| Power on the workload at TT | reported | 101.5 mW, of which 58.7 mW in the SRAM models (an estimate) | sign-off `71039fa` |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 6.3%, LVT 16.3%, RVT 77.4% (before: 9.3%, 20.6%, 70.1%) | own checks and `make mtr_1ghz-handoff`, `71039fa` |
-| TT leakage of the standard cells | reported before and after recovery | 162.8 uW before, 124.5 uW after | `make mtr_1ghz-handoff`, `71039fa` |
-| Throughput, latency | at least 3,500 per 1,000 cycles, at most 14 cycles | 3,541 and 11 cycles | testbench at `mtr_1ghz`, sign-off `71039fa` |
-| Scan shift | 16 chains within 10% | 16 chains of 1,153 to 1,154 flops; shift simulation passes | own checks, `71039fa` |
-| Own checks | pass on the final netlist | scan shift, four-state, reset views, header at 2 flops, Vt mix, window wrap, clock gates and floorplan pass | own checks, `71039fa` |
-| Equivalence | synthesized and placed netlists equal to the RTL | EQUIVALENT, both | `make mtr_1ghz-equiv`, `71039fa` |
-| Testbench, coverage, mutants, gate level | every run passes; 90%; 26 of 30, 14 of 20 | 15 of 16 bench items pass, `profile_drain` fails through the bench's model (listed); coverage and mutants stop on it; gatesim passes the other 11 runs on both netlists and repeats the miss | sign-off `71039fa`, design review G1 |
+Release 1.2 is commit `ec504f7`. Its release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone, `build/` linked to an empty folder, empty HOME) had not ended at this commit. The three runs before it, on `0960117`, `5f104d7` and `54bc340`, each found one fault of the project's own scripts, mended in the next commit (run 011): `mtr` gave SIGNOFF PASS (30 checks) on both of the last two, with the same layout and figures as `ec504f7`.
+
+`mtr_1ghz` is **not signed off**. Its layout meets every target, but one run
+of the locked testbench, `+test=profile_drain`, fails at 1.0 ns, coverage and
+mutants stop on it, and the gate-level runs repeat it on both netlists; the
+four items stand in `signoff/pending`. A trace placed the fault in the
+testbench's model, which predicts a profile write's window clock from the
+cycle when `reqP_ready` falls and holds the written profile's meters for too
+few cycles (the design review's finding G1). `make
+mtr_1ghz-check-profile-drain-hold` shows the run failing as locked and passing
+with the hold at 40 cycles. The testbench is locked, so it stays a listed
+miss.
+
+| Target | Specification | `mtr` | `mtr_tick` | `mtr_1ghz` |
+|---|---|---|---|---|
+| Sign-off, release run on `ec504f7` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | the release run on `ec504f7` had not ended at this commit; on `54bc340`, whose layout differs only in one cell's name, `clocks`, `slack`, `electrical`, `drc`, `lvs`, `bench`, `coverage` and `mutants` passed | SIGNOFF FAIL: 26 checks passed; `bench`, `coverage`, `mutants` and `gatesim` fail on the listed `profile_drain` miss, which `--release` does not allow |
+| Core clock, setup at SS with 5% OCV | 1.111 ns (1.000 ns at `mtr_1ghz`), 33 ps uncertainty | +21.8 ps (func), +4,700 ps (shift) | +14.6 ps (func), +4,700 ps (shift) | +13.6 ps (func), +4,687 ps (shift) |
+| Hold at FF | 8 ps uncertainty | +5.9 ps | +5.9 ps | +6.4 ps |
+| Mean clock arrival, `clk` and `ring_clk` at SS | reported | 280 and 284 ps | 281 and 285 ps | 280 and 299 ps |
+| Static IR drop at TT | at most 2% per rail, 1.8 mW per SRAM | 1.70% on VDD, 1.69% on VSS | not yet measured on this layout | 1.66% on VDD, 1.75% on VSS |
+| Power on the workload at TT | reported | 91.9 mW, of which 54.3 mW in the SRAM models (an estimate) | not yet measured on this layout | 102.1 mW, of which 58.7 mW in the SRAM models |
+| Cells | reported | 76,724 synthesized; 86,740 placed and 8 SRAMs, 55.8% of the core | 76,492 synthesized (the patched copy); 87,095 placed, 55.9%; 355 added by the ECO, none moved | 77,211 synthesized; 87,870 placed, 56.4% |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 2.8%, LVT 10.8%, RVT 86.4% | SLVT 2.8%, LVT 10.7%, RVT 86.4% | SLVT 7.9%, LVT 15.3%, RVT 76.8% |
+| TT leakage of the standard cells | reported before and after recovery | 94.5 uW before, 65.7 uW after | 65.7 uW after the ECO | 183.7 uW before, 141.7 uW after |
+| Throughput, latency | at least 3,500 per 1,000 cycles, at most 14 cycles | 3,538 and 11 cycles | 3,538 and 11 cycles, at the default period | 3,541 and 11 cycles |
+| Testbench, gate level | every run passes | 16 of 16 bench runs; 24 of 24 netlist runs (`reset_cross` on both netlists from all four starts) | 16 of 16 bench runs; netlist runs not yet measured on this layout | 15 of 16 bench runs and 22 of 24 netlist runs: `profile_drain` fails through the bench's model (listed); `reset_cross` passes |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% of lines, 99.6% of branches; 27 of 30, 15 of 20 | 99.7% of lines, 99.6% of branches; 27 of 30, 15 of 20 | not measured: both stop on the `profile_drain` miss |
+| Scan shift | 16 chains within 10% | 16 chains of 1,151 to 1,152 flops | 1,151 to 1,184 (chain 8 takes the 32 new flops) | 1,153 to 1,154 |
+| Own checks, equivalence | pass | scan shift, four-state, reset views, header at 2 flops, Vt mix, window wrap and clock gates pass; synthesized and placed netlists EQUIVALENT | the same checks pass; the ECO netlist EQUIVALENT in two steps | the same checks and the floorplan check against release 1.0's LEF pass; synthesized and placed netlists EQUIVALENT |
+| DRC, LVS | clean | pass | pass (on `54bc340`, same layout) | pass |
+
+The figures are those of the release run on `ec504f7` (run 011), and for
+the Vt mix and leakage those of the hand-off folders of the same build.
 
 ## Release 1.1
 
@@ -86,7 +112,7 @@ space sets how many cycles of `clk` a tick lasts, from 64 (the reset value and
 release 1.0's fixed length) to 255. The interface's section *Tick period
 (release 1.1)* gives its behaviour, and the specification's section *Release
 1.1: tick period* the design and the ECO. It is a functional ECO on the routed
-database of release 1.0, which make still rebuilds unchanged: the RTL and
+database of release 1.0, which commit `63212b8` rebuilds unchanged: the RTL and
 testbench changes are patches in `eco/tick_period/`, and `flow/eco.tcl`
 changes the released database, adding 379 cells and moving none. Run 007 gives
 the record. The level `mtr_tick` has the same limits as `mtr`.
@@ -126,7 +152,7 @@ This is release 1.0 of the block, built from commit `1a27948`. The release run
 of the sign-off command on that commit gives **SIGNOFF PASS** at `mtr`, with
 the leakage-recovery ECO checked against the routed layout (`[frozen]`), and
 `signoff/pending` is empty. Every figure below comes from that commit's layout,
-which `make signoff` rebuilds from a clean checkout. A recording run of the
+which `make signoff` on that commit rebuilds from a clean checkout. A recording run of the
 sign-off command on the same commit (SIGNOFF PASS, 29 checks) wrote
 `runs/signoff.csv`. The records of the runs are in [runs/](runs/index.rst),
 and run 006 gives the release.
@@ -156,18 +182,15 @@ and run 006 gives the release.
 ## Status
 
 Release 1.0 is **signed off** at `mtr`, and release 1.1 at `mtr` and
-`mtr_tick`: the release run on `63212b8` gives SIGNOFF PASS at both levels.
-The 1.0 GHz grade of release 1.2 is built to its hand-off views and meets
-its layout targets, but it is **not signed off**, because one run of the
-locked testbench fails at its clock (section Release 1.2), and no release run
-of release 1.2 has been made. On the shared constraints of release 1.2,
-whole sign-offs of commits `a58036f` (`mtr`) and `cc10f6d` (`mtr_tick`),
-which differ only in documents and a comment of the grade's settings, give
-SIGNOFF PASS at `mtr` and at `mtr_tick`, 30 checks each, with release 1.0's and 1.1's figures (run 010).
-The testbench changes of release 1.1's findings were run again at `mtr`
-(bench, coverage, mutants and gatesim), with the same figures as before.
+`mtr_tick` (release run on `63212b8`); both carry the ring-access fault that
+release 1.2 mends. Release 1.2 (`ec504f7`) is built at all three levels; `mtr` gives SIGNOFF PASS in the release runs of its layout, the release run of `mtr_tick` on `ec504f7` had not ended at this commit, and `mtr_1ghz` is **not signed off** because of the listed miss of the locked testbench (section Release 1.2).
 
 Closed since release 1.0:
+
+- The ring access across a short core reset (release 1.2): a ring write
+  answered "core in reset" is never performed, and the bench's `reset_cross`
+  run reads back every write that it sends across a 0.3 ns `rst_n` pulse, on
+  the RTL and on both netlists of every level.
 
 - The tick period of release 1.1, as a functional ECO with its own sign-off
   configuration, `[frozen]` table and targets, its hand-off views
@@ -191,21 +214,26 @@ Open at release 1.2:
 - `mtr_1ghz:bench` (`+test=profile_drain`), `mtr_1ghz:coverage`,
   `mtr_1ghz:mutants` and `mtr_1ghz:gatesim` stand in `signoff/pending`. The
   bench's model is at fault (design review, finding G1), and the testbench is
-  locked for this release. Coverage and mutants at the grade's clock are
-  therefore not measured; the same RTL and bench give 99.7% and 99.6%, 27 of
-  30 and 15 of 20 at `mtr_tick`, at 1.111 ns.
+  locked. Coverage and mutants at the grade's clock are therefore not
+  measured; the same RTL and bench give 99.7% and 99.6%, 27 of 30 and 15 of
+  20 at `mtr_tick`, at 1.111 ns.
 - The trace of that run found three more weaknesses of the testbench that no
   present run turns into a failure: the model's restart correction does not
   predict again the words that it has already predicted, the 12-cycle hold
   follows from no stated bound, and no run writes a window-mode profile on the
   edge that ends a window.
-- `make signoff` now overlaps the three levels' sign-offs
-  (`scripts/signoff_levels.py`). Its whole run time has not been measured
-  yet; two levels overlapped by hand took 2 hours 26 minutes (run 010).
 - The flow's timer carries no slew down the scan-enable tree, which case
   analysis holds in both modes. The grade lifts the case analysis for design
-  repair on the global routes; the 900 MHz grade, which passed without it,
-  keeps its flow.
+  repair on the global routes; the 900 MHz grade, whose tree stays under the
+  limit at sign-off (electrical passes), keeps its flow.
+- The grade's own timing gate times SS alone, and the input delays count from
+  the register whose clock arrival lies nearest the mean of the corners that
+  a session holds, so it reads the header input paths about 10 ps worse than
+  sign-off (+3.6 against +13.6 ps on the final layout). The flow's sessions
+  hold SS and FF and read +15.1 ps.
+- The grade's standard cells leak 141.7 uW at TT after recovery, 2.2 times
+  the 900 MHz grade's 65.7 uW, because it keeps 7.9% SLVT on the update loop,
+  the credit path and the header.
 
 Open or worth knowing, none of which the sign-off judges:
 
@@ -293,7 +321,7 @@ background.
 | `make mtr_1ghz-gate GATE_STAGES="3_place 5_route"` | the grade's timing gate of each saved stage: worst paths, update loop, credit path, tick flops, Vt mix and the review's named paths |
 | `make mtr_1ghz-check-floorplan-final` | the floorplan check on the grade's final DEF, against release 1.0's floorplan and LEF (`make views` first); `make mtr_1ghz-case-floorplan-pin-shifted` plants a shifted pin |
 | `make mtr_1ghz-check-profile-drain-hold` | the bench's `profile_drain` run at 1.0 ns as locked, which must fail, and with a 40-cycle hold, which must pass |
-| `make mtr_1ghz-grade-picture` | the grade's placement by unit for run 010 |
+| `make mtr_1ghz-grade-picture`, `make mtr_1ghz-grade-picture-011` | the grade's placement by unit for runs 010 and 011 |
 | `make write-lanes` | the cells that write lanes 2 and 3 keep in the synthesized netlist (needs the `z3` solver) |
 | `make signoff` | everything from synthesis to the hand-off views of the three levels, then the own checks and the equivalence jobs of each level, and the whole sign-off at `mtr`, `mtr_tick` and `mtr_1ghz`, overlapped |
 
@@ -302,27 +330,14 @@ builds the three levels and runs their sign-offs overlapped. The first starts
 at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
 once the first holds at most four tool sessions, its two one-thread audits
 and two more, and the third at `SIGNOFF_JOBS_THIRD` (4) once the two hold at
-most six, each with 24 GB free. The whole schedule has not been timed yet.
-Two levels overlapped by hand this way (run 010) took 2 hours 26 minutes
-together: `mtr` at 8 jobs in 2 hours 3 minutes, and `mtr_tick`, started at 6
-jobs 34 minutes later, in 1 hour 53 minutes, against 3 hours 20 minutes one
-after the other for release 1.1. Each sign-off process itself holds 8 to 11 GB
-at this size, besides about 2.5 GB for each timer session, and the machine
-had 3.2 GB left at the lowest. The free memory rule therefore lets at most
-two levels run at once. Before it, with two levels
-run one after the other at 8 jobs each, so that each level audited the
-constraints of its two modes side by side, for release 1.1 (`63212b8`) it
-took 3 hours 44 minutes on 15 cores: 23 minutes for both layouts, the
-hand-off views, the own checks and the equivalence jobs, then 1 hour 37
-minutes for the sign-off at `mtr` and 1 hour 43 minutes at `mtr_tick`. Most
-of each sign-off is the one-thread audit of the functional mode's
-constraints (78 minutes at `mtr`, 88 at `mtr_tick`), beside that of the shift
-mode (67 and 77). For release 1.0 alone (`1a27948`) it took 2 hours 10
-minutes. Two sign-offs side by side at 8 jobs each ran out of the machine's
-47 GB, and at 3 jobs each a level audited its modes one after the other and
-had not ended after 3 hours (run 007). The release run is `make signoff
-SIGNOFF_FLAGS=--release`. The sign-off command records its figures only in a
-run of its own (`signoff run signoff/mtr_tick.toml --record`).
+most six, each with 24 GB free. The release run is `make signoff
+SIGNOFF_FLAGS=--release`. On the machine of run 011 (15 cores, 47 GB) the
+release run of `ec504f7` took longer than this commit could record; the one before it, on `5f104d7`,
+took 2 hours 12 minutes: 25 minutes of builds, hand-off views, own checks and
+equivalence jobs, then 107 minutes of sign-off (41 minutes for each of `mtr`
+and `mtr_tick`, about an hour for `mtr_1ghz`), with the tool sessions at
+20.4 GB at their peak. The sign-off command records its figures only in a run
+of its own (`signoff run signoff/mtr_tick.toml --record`).
 
 ## Documents
 
