@@ -376,8 +376,9 @@ ci-mtr_1ghz-floorplan: $(FLOORPLAN_DEF)
 # period ECO on it (mtr_tick) and the 1.0 GHz grade (mtr_1ghz). Then the project's own checks on each final
 # netlist, the equivalence jobs of each level, and the sign-off command at each level. Most of a level's
 # sign-off is the one-thread audit of each mode's constraints, so the levels overlap: scripts/signoff_levels.py
-# starts a level once the levels already running hold at most the given number of tool sessions and 24 GB
-# are free. At mtr_1ghz the two audits started 21 minutes into the run and took about 96 minutes, and the
+# starts a level once every level already running has run for 20 minutes, the running levels hold at most the
+# given number of tool sessions, and 24 GB are free. A level that starts inside another's first minutes, when
+# that one holds few sessions but has not yet grown, ran the machine out of memory. At mtr_1ghz the two audits started 21 minutes into the run and took about 96 minutes, and the
 # other checks held up to six more sessions until 45 minutes in. Two levels side by side at 8 jobs each ran
 # out of the machine's 47 GB. The command
 # writes its reports to $(BUILD)/signoff/mtr, $(ECO_BUILD)/signoff/mtr_tick and

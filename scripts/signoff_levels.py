@@ -63,6 +63,10 @@ def main():
     parser.add_argument("--flags", default="", help="flags of every sign-off run, such as --release")
     parser.add_argument("--free-gb", type=float, default=24.0,
                         help="memory that must be free before the next level starts")
+    parser.add_argument("--settle-min", type=float, default=20.0,
+                        help="minutes that every running level must have run before the next level starts: a "
+                             "sign-off holds few tool sessions in its first minutes and then grows by 20 GB and "
+                             "more, so the session count alone admits the next level too early")
     parser.add_argument("levels", nargs="+",
                         help="CONFIG:OUT:JOBS:SESSIONS, in order; a level starts once the running levels hold at "
                              "most SESSIONS tool sessions together")
@@ -79,8 +83,9 @@ def main():
                 level["log"].close()
                 running.remove(level)
                 minutes = (time.time() - level["start"]) / 60
-                print(f"signoff_levels: {level['config']} ended with exit status {status} after {minutes:.0f} min",
-                      flush=True)
+                cause = f" (killed by signal {-status})" if status < 0 else ""
+                print(f"signoff_levels: {level['config']} ended with exit status {status}{cause} after "
+                      f"{minutes:.0f} min", flush=True)
                 if status != 0:
                     failed.append(level["config"])
 
@@ -95,7 +100,8 @@ def main():
             tree = children()
             held = sum(len(sessions(level["process"].pid, tree)) for level in running)
             free = available_gb()
-            calm = calm + 1 if held <= limit and free >= args.free_gb else 0
+            settled = all(time.time() - level["start"] >= args.settle_min * 60 for level in running)
+            calm = calm + 1 if settled and held <= limit and free >= args.free_gb else 0
             if not running or calm >= 3:
                 break
             time.sleep(POLL_S)

@@ -328,9 +328,10 @@ background.
 `make signoff` from a clean clone, with `build/` linked to an empty folder,
 builds the three levels and runs their sign-offs overlapped. The first starts
 at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
-once the first holds at most four tool sessions, its two one-thread audits
-and two more, and the third at `SIGNOFF_JOBS_THIRD` (4) once the two hold at
-most six, each with 24 GB free. The release run is `make signoff
+once the first has run for 20 minutes and holds at most four tool sessions,
+its two one-thread audits and two more, and the third at `SIGNOFF_JOBS_THIRD`
+(4) once both have run for 20 minutes and hold at most six, each with 24 GB
+free. The release run is `make signoff
 SIGNOFF_FLAGS=--release`. On the machine of run 011 (15 cores, 47 GB) the
 release run of `ec504f7` took longer than this commit could record; the one before it, on `5f104d7`,
 took 2 hours 12 minutes: 25 minutes of builds, hand-off views, own checks and
