@@ -448,11 +448,11 @@ leakage from the hand-off folders of the same commit.
      - 20 ps
    * - Power on the workload at TT (SRAM models)
      - 91.9 mW (54.3 mW)
-     - to be measured by the release run
+     - 92.1 mW (54.4 mW)
      - 102.1 mW (58.7 mW)
    * - Static IR drop at TT, ``VDD`` and ``VSS``
      - 1.70% and 1.69%
-     - to be measured by the release run
+     - 1.70% and 1.69%
      - 1.66% and 1.75%
    * - Standard cells, besides the 8 SRAMs
      - 86,740, 55.8% of the core

@@ -230,4 +230,58 @@ cores. The scheduler starts the sign-off of ``mtr`` at 8 jobs, that of
    The twin buffer had been given its net's name. It now takes the leaf
    buffer's name with a suffix (``clkbuf_leaf_152_clk_tick_period`` on
    ``clknet_leaf_152_clk_tick_period``, commit ``ec504f7``).
-4. On ``ec504f7``: the run had not ended when this record was written.
+4. On ``ec504f7``: stopped 68 minutes in. The builds, own checks and
+   equivalence jobs passed (42 minutes, while a CI run shared the machine).
+   The scheduler then started ``mtr_tick`` two minutes after ``mtr``, when
+   ``mtr`` still held few tool sessions. Both levels grew, and eight minutes
+   in the machine (47 GB) ran out of memory. The kernel killed the sign-off
+   process of ``mtr``, which held 10 GB::
+
+       signoff_levels: starting signoff run signoff/mtr_tick.toml --release ... -j 6 at 2 min, 1 levels running, 41 GB free
+       signoff_levels: signoff/mtr.toml ended with exit status -9 after 8 min
+       Out of memory: Killed process 20418 (python3) total-vm:14779812kB, anon-rss:10092244kB
+
+   The session count alone had admitted the second level too early. In the
+   run on ``5f104d7``, where the second level started 21 minutes in, the
+   machine held. The scheduler now waits until every running level has run
+   20 minutes, and it names the signal that ended a level (commit
+   ``28da551``). The run was stopped, since it could no longer give a
+   verdict at ``mtr``.
+5. On ``28da551``, the release run of release 1.2: 4 hours 6 minutes (14,816 s), with the tool sessions at 16.4 GB at their peak after the last level started. The builds, the
+   hand-off views, the own checks and the equivalence jobs took 43 minutes.
+   The sign-offs then ran as follows:
+
+   - ``mtr`` started at 0 minutes and took 69.
+   - ``mtr_tick`` started at 25 minutes, with 26 GB free, and took 83.
+   - ``mtr_1ghz`` started at 71 minutes, once ``mtr`` had ended, and took 133.
+
+   ::
+
+       SIGNOFF PASS mtr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+       SIGNOFF PASS mtr_tick: 30 passed; not applicable: antenna, rebuilt, levels, faults
+       SIGNOFF FAIL mtr_1ghz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+   ``mtr`` reads the same figures as on ``5f104d7``:
+
+   - setup +21.8 ps at SS, hold +5.9 ps at FF;
+   - 91.9 mW on the workload (54.3 mW in the SRAM models);
+   - IR drop 1.70% on VDD and 1.69% on VSS;
+   - 24 of 24 netlist runs.
+
+   At ``mtr_tick`` every check passes, the netlist runs and the items that
+   earlier runs did not reach included:
+
+   - setup +14.6 ps at SS (func) and +4,700 ps (shift), hold +5.9 ps at FF;
+   - the worst register clock slew 39.6 ps at TT (at most 60), at
+     ``u_timebase.stretch[2]``;
+   - 92.1 mW on the workload (54.4 mW in the SRAM models);
+   - IR drop 1.70% on VDD and 1.69% on VSS;
+   - 24 of 24 netlist runs, ``reset_cross`` on both netlists from all four starts;
+   - ``frozen``: 0 changes in placement, pins, pin order and outline;
+   - ``goals``: 355 cells added, 0 removed, 0 moved, 6 resized, 752 nets rerouted;
+   - ``equiv``: 18,480 of 18,480 registers proved equal to the synthesized
+     patched copy;
+   - coverage 99.7% of lines and 99.6% of branches;
+   - mutants 27 of 30 and 15 of 20.
+
+   At ``mtr_1ghz`` 26 checks pass. ``bench`` and ``gatesim`` fail on the listed ``profile_drain`` miss, and ``coverage`` and ``mutants`` stop on it; ``--release`` does not allow those rows to stay open. The layout and its figures are those of the run on ``5f104d7``.

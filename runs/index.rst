@@ -289,3 +289,33 @@ column.
      - 0
      - 13,505 (``mtr``, sign-off)
      - `The ring access across a short core reset <011-ring-access-reset.rst>`__
+   * - Release run of release 1.2, after the twin buffer
+     - ``54bc340``
+     - whole flow, own checks, equivalence, sign-off with ``--release`` (``mtr`` SIGNOFF PASS, 30 passed; ``mtr_tick`` ERROR on the twin buffer's name)
+     - +21.8 (``mtr``), sign-off
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 13,505 (``mtr``, sign-off)
+     - `The ring access across a short core reset <011-ring-access-reset.rst>`__
+   * - Release run of release 1.2, after the twin buffer's name
+     - ``ec504f7``
+     - whole flow, own checks, equivalence; sign-off stopped (``mtr`` killed for memory 8 minutes in)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `The ring access across a short core reset <011-ring-access-reset.rst>`__
+   * - Release run of release 1.2
+     - ``28da551``
+     - whole flow, own checks, equivalence, sign-off with ``--release`` (``mtr`` and ``mtr_tick`` SIGNOFF PASS, 30 passed at each; ``mtr_1ghz`` SIGNOFF FAIL on the listed bench miss only, 26 passed)
+     - +21.8 (``mtr``), +14.6 (``mtr_tick``), +13.6 (``mtr_1ghz``), sign-off
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 13,505 (``mtr``), 13,546 (``mtr_tick``), sign-off
+     - `The ring access across a short core reset <011-ring-access-reset.rst>`__

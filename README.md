@@ -18,7 +18,7 @@ access across a short core reset at all three levels.
 |---|---|---|---|---|
 | 1.0 | `1a27948` | `mtr` | SIGNOFF PASS, 30 checks passed | release run on `1a27948` (run 006) |
 | 1.1 | `63212b8` | `mtr`, `mtr_tick` | SIGNOFF PASS at both, 30 checks passed at each | release run on `63212b8` (run 007) |
-| 1.2 | `ec504f7` | `mtr`, `mtr_tick`, `mtr_1ghz` | `mtr`: SIGNOFF PASS; `mtr_tick`: the release run on `ec504f7` had not ended at this commit; `mtr_1ghz`: not signed off, fails only on the listed bench miss | release run on `ec504f7` (run 011) |
+| 1.2 | `28da551` | `mtr`, `mtr_tick`, `mtr_1ghz` | `mtr`: SIGNOFF PASS, 30 checks passed; `mtr_tick`: SIGNOFF PASS, 30 checks passed; `mtr_1ghz`: not signed off, SIGNOFF FAIL with 26 checks passed, failing only on the listed bench miss | release run on `28da551` (run 011) |
 
 A release is named by its commit. A clone of main carries no tags.
 
@@ -71,7 +71,13 @@ block of release 1.1.
   specification's section *Release 1.2: the 1.0 GHz grade* gives the design,
   and runs 008 to 011 give the records.
 
-Release 1.2 is commit `ec504f7`. Its release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone, `build/` linked to an empty folder, empty HOME) had not ended at this commit. The three runs before it, on `0960117`, `5f104d7` and `54bc340`, each found one fault of the project's own scripts, mended in the next commit (run 011): `mtr` gave SIGNOFF PASS (30 checks) on both of the last two, with the same layout and figures as `ec504f7`.
+Release 1.2 is commit `28da551`. Its release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, `build/` linked to an empty
+folder, empty HOME) gave SIGNOFF PASS at `mtr` and at `mtr_tick`, 30 checks
+passed at each, and SIGNOFF FAIL at `mtr_1ghz` on the listed bench miss alone.
+The four runs before it, on `0960117`, `5f104d7`, `54bc340` and `ec504f7`,
+each found one fault of the project's own scripts, mended in the next commit
+(run 011); the layouts of `ec504f7` and `28da551` are the same.
 
 `mtr_1ghz` is **not signed off**. Its layout meets every target, but one run
 of the locked testbench, `+test=profile_drain`, fails at 1.0 ns, coverage and
@@ -86,23 +92,23 @@ miss.
 
 | Target | Specification | `mtr` | `mtr_tick` | `mtr_1ghz` |
 |---|---|---|---|---|
-| Sign-off, release run on `ec504f7` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | the release run on `ec504f7` had not ended at this commit; on `54bc340`, whose layout differs only in one cell's name, `clocks`, `slack`, `electrical`, `drc`, `lvs`, `bench`, `coverage` and `mutants` passed | SIGNOFF FAIL: 26 checks passed; `bench`, `coverage`, `mutants` and `gatesim` fail on the listed `profile_drain` miss, which `--release` does not allow |
+| Sign-off, release run on `28da551` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed | SIGNOFF FAIL: 26 checks passed; `bench`, `coverage`, `mutants` and `gatesim` fail on the listed `profile_drain` miss, which `--release` does not allow |
 | Core clock, setup at SS with 5% OCV | 1.111 ns (1.000 ns at `mtr_1ghz`), 33 ps uncertainty | +21.8 ps (func), +4,700 ps (shift) | +14.6 ps (func), +4,700 ps (shift) | +13.6 ps (func), +4,687 ps (shift) |
 | Hold at FF | 8 ps uncertainty | +5.9 ps | +5.9 ps | +6.4 ps |
 | Mean clock arrival, `clk` and `ring_clk` at SS | reported | 280 and 284 ps | 281 and 285 ps | 280 and 299 ps |
-| Static IR drop at TT | at most 2% per rail, 1.8 mW per SRAM | 1.70% on VDD, 1.69% on VSS | not yet measured on this layout | 1.66% on VDD, 1.75% on VSS |
-| Power on the workload at TT | reported | 91.9 mW, of which 54.3 mW in the SRAM models (an estimate) | not yet measured on this layout | 102.1 mW, of which 58.7 mW in the SRAM models |
+| Static IR drop at TT | at most 2% per rail, 1.8 mW per SRAM | 1.70% on VDD, 1.69% on VSS | 1.70% on VDD, 1.69% on VSS | 1.66% on VDD, 1.75% on VSS |
+| Power on the workload at TT | reported | 91.9 mW, of which 54.3 mW in the SRAM models (an estimate) | 92.1 mW, of which 54.4 mW in the SRAM models | 102.1 mW, of which 58.7 mW in the SRAM models |
 | Cells | reported | 76,724 synthesized; 86,740 placed and 8 SRAMs, 55.8% of the core | 76,492 synthesized (the patched copy); 87,095 placed, 55.9%; 355 added by the ECO, none moved | 77,211 synthesized; 87,870 placed, 56.4% |
 | Vt mix after recovery | SLVT at most 35%, RVT at least 30% | SLVT 2.8%, LVT 10.8%, RVT 86.4% | SLVT 2.8%, LVT 10.7%, RVT 86.4% | SLVT 7.9%, LVT 15.3%, RVT 76.8% |
 | TT leakage of the standard cells | reported before and after recovery | 94.5 uW before, 65.7 uW after | 65.7 uW after the ECO | 183.7 uW before, 141.7 uW after |
 | Throughput, latency | at least 3,500 per 1,000 cycles, at most 14 cycles | 3,538 and 11 cycles | 3,538 and 11 cycles, at the default period | 3,541 and 11 cycles |
-| Testbench, gate level | every run passes | 16 of 16 bench runs; 24 of 24 netlist runs (`reset_cross` on both netlists from all four starts) | 16 of 16 bench runs; netlist runs not yet measured on this layout | 15 of 16 bench runs and 22 of 24 netlist runs: `profile_drain` fails through the bench's model (listed); `reset_cross` passes |
+| Testbench, gate level | every run passes | 16 of 16 bench runs; 24 of 24 netlist runs (`reset_cross` on both netlists from all four starts) | 16 of 16 bench runs; 24 of 24 netlist runs (`reset_cross` on both netlists from all four starts) | 15 of 16 bench runs and 22 of 24 netlist runs: `profile_drain` fails through the bench's model (listed); `reset_cross` passes |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% of lines, 99.6% of branches; 27 of 30, 15 of 20 | 99.7% of lines, 99.6% of branches; 27 of 30, 15 of 20 | not measured: both stop on the `profile_drain` miss |
 | Scan shift | 16 chains within 10% | 16 chains of 1,151 to 1,152 flops | 1,151 to 1,184 (chain 8 takes the 32 new flops) | 1,153 to 1,154 |
 | Own checks, equivalence | pass | scan shift, four-state, reset views, header at 2 flops, Vt mix, window wrap and clock gates pass; synthesized and placed netlists EQUIVALENT | the same checks pass; the ECO netlist EQUIVALENT in two steps | the same checks and the floorplan check against release 1.0's LEF pass; synthesized and placed netlists EQUIVALENT |
-| DRC, LVS | clean | pass | pass (on `54bc340`, same layout) | pass |
+| DRC, LVS | clean | pass | pass | pass |
 
-The figures are those of the release run on `ec504f7` (run 011), and for
+The figures are those of the release run on `28da551` (run 011), and for
 the Vt mix and leakage those of the hand-off folders of the same build.
 
 ## Release 1.1
@@ -183,7 +189,9 @@ and run 006 gives the release.
 
 Release 1.0 is **signed off** at `mtr`, and release 1.1 at `mtr` and
 `mtr_tick` (release run on `63212b8`); both carry the ring-access fault that
-release 1.2 mends. Release 1.2 (`ec504f7`) is built at all three levels; `mtr` gives SIGNOFF PASS in the release runs of its layout, the release run of `mtr_tick` on `ec504f7` had not ended at this commit, and `mtr_1ghz` is **not signed off** because of the listed miss of the locked testbench (section Release 1.2).
+release 1.2 mends. Release 1.2 (`28da551`) is **signed off** at `mtr` and `mtr_tick`, and
+`mtr_1ghz` is **not signed off** because of the listed miss of the locked
+testbench (section Release 1.2).
 
 Closed since release 1.0:
 
@@ -331,13 +339,12 @@ at `SIGNOFF_JOBS` (8) jobs; the second starts at `SIGNOFF_JOBS_SECOND` (6)
 once the first has run for 20 minutes and holds at most four tool sessions,
 its two one-thread audits and two more, and the third at `SIGNOFF_JOBS_THIRD`
 (4) once both have run for 20 minutes and hold at most six, each with 24 GB
-free. The release run is `make signoff
-SIGNOFF_FLAGS=--release`. On the machine of run 011 (15 cores, 47 GB) the
-release run of `ec504f7` took longer than this commit could record; the one before it, on `5f104d7`,
-took 2 hours 12 minutes: 25 minutes of builds, hand-off views, own checks and
-equivalence jobs, then 107 minutes of sign-off (41 minutes for each of `mtr`
-and `mtr_tick`, about an hour for `mtr_1ghz`), with the tool sessions at
-20.4 GB at their peak. The sign-off command records its figures only in a run
+free. The release run is `make signoff SIGNOFF_FLAGS=--release`. On the
+machine of run 011 (15 cores, 47 GB) the release run of `28da551` took
+4 hours 6 minutes: 43 minutes of builds, hand-off views, own checks and equivalence
+jobs, then 204 minutes of sign-off (69 minutes for `mtr`, 83 for
+`mtr_tick` and 133 for `mtr_1ghz`), with the tool sessions at 16.4 GB
+at their peak after the last level started. The sign-off command records its figures only in a run
 of its own (`signoff run signoff/mtr_tick.toml --record`).
 
 ## Documents
