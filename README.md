@@ -80,7 +80,9 @@ each found one fault of the project's own scripts, mended in the next commit
 (run 011); the layouts of `ec504f7` and `28da551` are the same.
 
 `mtr_1ghz` is **not signed off**. Its layout meets every target, but one run
-of the locked testbench, `+test=profile_drain`, fails at 1.0 ns, coverage and
+of the locked testbench, `+test=profile_drain`, fails at 1.0 ns (release run on
+`28da551`: a ring read of meter 519 sees `0x5000000028000000` where the bench
+expects `0x5000000029000000`), coverage and
 mutants stop on it, and the gate-level runs repeat it on both netlists; the
 four items stand in `signoff/pending`. A trace placed the fault in the
 testbench's model, which predicts a profile write's window clock from the
@@ -242,6 +244,13 @@ Open at release 1.2:
 - The grade's standard cells leak 141.7 uW at TT after recovery, 2.2 times
   the 900 MHz grade's 65.7 uW, because it keeps 7.9% SLVT on the update loop,
   the credit path and the header.
+- The release run takes 4 hours 6 minutes on the machine of run 011. Most of
+  it is the one-thread constraint audits (the grade's take about 95 minutes)
+  and the 20 minutes that each level waits for the one before it to settle.
+- Run 011 gives `mtr_tick`'s worst register clock slew at TT as 32.5 ps,
+  read on `54bc340`. The release run on `28da551` reads 39.6 ps (at most 60)
+  at `u_timebase.stretch[2]`. The earlier figure's source was not traced
+  again.
 
 Open or worth knowing, none of which the sign-off judges:
 
