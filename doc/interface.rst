@@ -461,10 +461,11 @@ the domain's own clock.
      - Every meter word is written to 0 over 128 cycles. During the clear
        ``reqP_ready`` stays low and the ring answers "core in reset". In the
        first cycle after the clear ``reqP_ready`` rises, tick 0 starts, and the
-       ring accepts accesses. The first edge at which a request can be
-       accepted is the 131st rising edge of ``clk`` after ``rst_n`` rises
-       (counted from one edge later when the rise falls inside the
-       synchronizer's setup window).
+       ring accepts accesses. The ``reqP_ready`` register rises at the 131st
+       rising edge of ``clk`` after ``rst_n`` rises, and the first edge at
+       which a request can be accepted is the 132nd (both counted from one
+       edge later when the rise falls inside the synchronizer's setup
+       window).
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` goes low and the node neither takes nor passes
        flits. Flits in the node are lost. Within three ``clk`` edges the core
